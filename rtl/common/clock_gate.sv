@@ -1,0 +1,17 @@
+// Integrated clock gate on the kit's ICG cell. The enable is latched while
+// the clock is low; test_enable (scan_en) forces the clock on during shift.
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule
