@@ -213,7 +213,7 @@ register-file entry         read and write in one cycle                   the re
 residual word               read and write of one word in one cycle       never: a y load write waits one cycle
 residual macro write port   y load and r write-back                       never together: a load starts only after the last R pass that writes r
 H set                       a new matrix and the running group            chan_ready is low until a set is free
-observation set             a new OBSERVATION packet and the running load  held at the header until a set is free
+observation set             a new OBSERVATION packet and a full set       held at the header until a set is free
 configuration bank          a write while its group still uses it         never: held until its last denoiser job ends
 staging copy                a packet after a commit                       held at the header until the bank write ends
 soft output                 soft_ready low                                the collector stops, passes are held at their start

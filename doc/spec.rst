@@ -118,6 +118,11 @@ After the 16 layers of a slot, with S the sum of the 32 slopes::
 c is a quarter of the mean slope (S·2⁻⁸/32/4 = S·2⁻¹⁵, which is S/8 in the
 LSB of c).
 
+For any z and g, g·n is at most 4,095, so S stays below 131,041 and c below
+16,381. The saturation of c therefore never acts. Likewise the sum of ramps
+stays within ±1,920, so x̂ never saturates. Both saturations are kept
+because the formats require them, and no test can reach them.
+
 Gain table index
 ~~~~~~~~~~~~~~~~
 
@@ -250,16 +255,16 @@ are rising edges of core_clk, counted from edge 0, the first that samples
 rst_n low (for assertion) or high (for release) in the synchronizer's first
 stage.
 
-=====================================  =========  =========
-stage                                  asserted   released
-=====================================  =========  =========
-synchronizer output                    edge 1     edge 1
-port registers (obs_ready, chan_ready, edge 3     edge 5
-soft_valid) cleared / may rise
-top units in reset / running           edge 4     edge 4
-tile logic in reset / running          edge 5     edge 5
-=====================================  =========  =========
+=========================================  =========  =========
+stage                                      asserted   released
+=========================================  =========  =========
+synchronizer output changes                edge 1     edge 1
+top units in reset, or running             edge 4     edge 4
+tile logic in reset, or running            edge 5     edge 5
+port registers cleared, or may rise        edge 3     edge 5
+=========================================  =========  =========
 
+The port registers are those behind obs_ready, chan_ready and soft_valid.
 A port register is held in reset from one stage before the units behind it
 until every unit that the port feeds, the tiles included, has left reset.
 So obs_ready and chan_ready are low from edge 3 after assertion until edge 5

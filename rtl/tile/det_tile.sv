@@ -2,6 +2,7 @@
 // unit, the denoiser and the sequencer for two interleaved subcarriers.
 module det_tile
   import vaasa_pkg::*;
+  import tile_pkg::*;
 (
   input  logic                       core_clk,
   input  logic                       rst_n,
@@ -42,5 +43,305 @@ module det_tile
   input  logic [TILE_CHAINS-1:0]     scan_in,
   output logic [TILE_CHAINS-1:0]     scan_out
 );
+
+  // reset pin register
+  logic reset_n_q;
+  logic reset;
+
+  always_ff @(posedge core_clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  assign reset = ~reset_n_q;
+
+  // input pin registers
+  logic                         command_valid_q;
+  logic                         command_z_q;
+  logic                         command_slot_q;
+  logic [1:0]                   command_iteration_q;
+  logic                         command_bank_q;
+  logic                         slice_valid_q;
+  logic [LANES*ENTRY_WIDTH-1:0] slice_q;
+  logic [63:0]                  resid_word_q;
+  logic                         config_valid_q;
+  logic                         config_bank_q;
+  logic [5:0]                   config_address_q;
+  logic [31:0]                  config_data_q;
+  logic                         read_valid_q;
+  logic [4:0]                   read_address_q;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      command_valid_q <= 1'b0;
+      slice_valid_q <= 1'b0;
+      config_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
+    end else begin
+      command_valid_q <= hb_cmd_valid;
+      slice_valid_q <= hb_valid;
+      config_valid_q <= cfg_valid;
+      read_valid_q <= xo_rd_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    command_z_q <= hb_cmd_z;
+    command_slot_q <= hb_cmd_slot;
+    command_iteration_q <= hb_cmd_iter;
+    command_bank_q <= hb_cmd_bank;
+    slice_q <= hb_data;
+    resid_word_q <= rb_data;
+    config_bank_q <= cfg_bank;
+    config_address_q <= cfg_addr;
+    config_data_q <= cfg_data;
+    read_address_q <= xo_rd_addr;
+  end
+
+  // Residual word of the slice before. Only L = 3 has slices that start on
+  // the previous slice's row.
+  logic [63:0] previous_word;
+
+  if (ROW_CROSSING) begin : g_previous
+    logic previous_clk;
+
+    clock_gate u_previous_gate (
+      .clk        (core_clk),
+      .enable     (slice_valid_q | reset),
+      .test_enable(scan_en),
+      .gated_clk  (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+      previous_word <= resid_word_q;
+    end
+  end else begin : g_no_previous
+    assign previous_word = '0;
+  end
+
+  // sequencer
+  logic [LANES-1:0][4:0] lane_address;
+  logic                  x_load;
+  logic                  x_zero;
+  slice_control_t        port_control;
+  logic                  operand_valid;
+  slice_control_t        operand_control;
+  logic                  multiply_valid;
+  slice_control_t        multiply_control;
+  logic                  product_valid;
+  slice_control_t        product_control;
+
+  tile_sequencer u_sequencer (
+    .clk              (core_clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .command_valid    (command_valid_q),
+    .command_z        (command_z_q),
+    .command_slot     (command_slot_q),
+    .command_iteration(command_iteration_q),
+    .command_bank     (command_bank_q),
+    .slice_valid      (slice_valid_q),
+    .lane_address     (lane_address),
+    .x_load           (x_load),
+    .x_zero           (x_zero),
+    .port_control     (port_control),
+    .operand_valid    (operand_valid),
+    .operand_control  (operand_control),
+    .multiply_valid   (multiply_valid),
+    .multiply_control (multiply_control),
+    .product_valid    (product_valid),
+    .product_control  (product_control)
+  );
+
+  // lanes
+  logic [LANES-1:0][ENTRY_WIDTH-1:0] lane_data;
+  logic [LANES-1:0][ENTRY_WIDTH-1:0] x_operand;
+  logic [LANES-1:0][29:0]            product_re;
+  logic [LANES-1:0][29:0]            product_im;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [31:0] lane_residual;
+
+    assign lane_residual = (ROW_CROSSING && port_control.previous[l]) ? previous_word[31:0] : resid_word_q[31:0];
+
+    tile_lane u_lane (
+      .clk            (core_clk),
+      .reset          (reset),
+      .scan_en        (scan_en),
+      .operand_load   (slice_valid_q),
+      .conjugate      (port_control.z),
+      .entry          (slice_q[l*ENTRY_WIDTH+:ENTRY_WIDTH]),
+      .residual       (lane_residual),
+      .x_load         (x_load),
+      .x_zero         (x_zero),
+      .read_data      (lane_data[l]),
+      .multiply_load  (operand_valid),
+      .select_residual(operand_control.z),
+      .product_load   (multiply_valid),
+      .x_operand      (x_operand[l]),
+      .product_re     (product_re[l]),
+      .product_im     (product_im[l])
+    );
+  end
+
+  // Z accumulators
+  logic                   pair_write;
+  logic [3:0]             pair_address;
+  logic [ENTRY_WIDTH-1:0] pair_data_even;
+  logic [ENTRY_WIDTH-1:0] pair_data_odd;
+  logic                   job_valid;
+  logic                   job_slot;
+  logic                   job_first;
+  logic                   job_last;
+  logic                   job_bank;
+
+  tile_accumulators u_accumulators (
+    .clk           (core_clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .add_valid     (product_valid & product_control.z),
+    .control       (product_control),
+    .product_re    (product_re),
+    .product_im    (product_im),
+    .x_operand     (x_operand),
+    .pair_write    (pair_write),
+    .pair_address  (pair_address),
+    .pair_data_even(pair_data_even),
+    .pair_data_odd (pair_data_odd),
+    .job_valid     (job_valid),
+    .job_slot      (job_slot),
+    .job_first     (job_first),
+    .job_last      (job_last),
+    .job_bank      (job_bank)
+  );
+
+  // register file
+  logic [4:0]             denoise_address;
+  logic [ENTRY_WIDTH-1:0] denoise_data;
+  logic [ENTRY_WIDTH-1:0] drain_data;
+  logic                   x_write;
+  logic [4:0]             x_address;
+  logic [ENTRY_WIDTH-1:0] x_data;
+
+  tile_register_file u_register_file (
+    .clk            (core_clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .lane_address   (lane_address),
+    .lane_data      (lane_data),
+    .denoise_address(denoise_address),
+    .denoise_data   (denoise_data),
+    .drain_address  (read_address_q),
+    .drain_data     (drain_data),
+    .pair_write     (pair_write),
+    .pair_address   (pair_address),
+    .pair_data_even (pair_data_even),
+    .pair_data_odd  (pair_data_odd),
+    .x_write        (x_write),
+    .x_address      (x_address),
+    .x_data         (x_data)
+  );
+
+  // residual unit
+  logic [1:0][15:0] slot_c;
+
+  tile_residual u_residual (
+    .clk            (core_clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .port_valid     (slice_valid_q),
+    .port_control   (port_control),
+    .resid_word     (resid_word_q),
+    .previous_word  (previous_word),
+    .slot_c         (slot_c),
+    .product_valid  (product_valid),
+    .product_control(product_control),
+    .product_re     (product_re),
+    .product_im     (product_im),
+    .rw_valid       (rw_valid),
+    .rw_addr        (rw_addr),
+    .rw_data        (rw_data)
+  );
+
+  // configuration banks
+  logic                  config_bank;
+  logic [4:0]            gain_index;
+  logic [GAIN_WIDTH-1:0] gain;
+  logic [31:0]           modulation;
+  logic [VAR_WIDTH-1:0]  sigma2;
+  logic [VAR_WIDTH-1:0]  initial_tau;
+  logic [TAG_WIDTH-1:0]  tag;
+
+  tile_config u_config (
+    .clk          (core_clk),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .write        (config_valid_q),
+    .write_bank   (config_bank_q),
+    .write_address(config_address_q),
+    .write_data   (config_data_q),
+    .read_bank    (config_bank),
+    .gain_index   (gain_index),
+    .gain         (gain),
+    .modulation   (modulation),
+    .sigma2       (sigma2),
+    .initial_tau  (initial_tau),
+    .tag          (tag)
+  );
+
+  // denoiser
+  logic [1:0][VAR_WIDTH-1:0] result_tau;
+  logic [1:0][TAG_WIDTH-1:0] result_tag;
+
+  tile_denoiser u_denoiser (
+    .clk         (core_clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .job_valid   (job_valid),
+    .job_slot_in (job_slot),
+    .job_first_in(job_first),
+    .job_last_in (job_last),
+    .job_bank_in (job_bank),
+    .read_address(denoise_address),
+    .read_data   (denoise_data),
+    .x_write     (x_write),
+    .x_address   (x_address),
+    .x_data      (x_data),
+    .config_bank (config_bank),
+    .gain_index  (gain_index),
+    .gain        (gain),
+    .modulation  (modulation),
+    .sigma2      (sigma2),
+    .initial_tau (initial_tau),
+    .tag         (tag),
+    .slot_c      (slot_c),
+    .result_tau  (result_tau),
+    .result_tag  (result_tag),
+    .xo_done     (xo_done)
+  );
+
+  // result drain: the address pin register is the read port's address register
+  logic drain_clk;
+
+  clock_gate u_drain_gate (
+    .clk        (core_clk),
+    .enable     (read_valid_q | reset),
+    .test_enable(scan_en),
+    .gated_clk  (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    xo_rd_data <= {drain_data, result_tau[read_address_q[4]], result_tag[read_address_q[4]]};
+  end
+
+  // Scan chains are stitched after placement.
+  assign scan_out = '0;
+
+`ifndef SYNTHESIS
+  // Every lane read takes one cycle from the address register to the operand.
+  for (genvar l = 0; l < LANES; l++) begin : g_read_check
+    assert property (@(posedge core_clk) disable iff (reset)
+      x_load && !x_zero |=> x_operand[l] == $past(u_register_file.entry[lane_address[l]]));
+  end
+`endif
 
 endmodule
