@@ -77,6 +77,10 @@ the staging copy to its group and fills the free observation set. The parser
 takes the next header only after the committed copy has been written into
 its bank, and an OBSERVATION header only when an observation set is free.
 While it waits, obs_ready falls once the skid buffer (two words) is full.
+obs_ready is set without looking at obs_valid. It is high only if the skid
+buffer could still take a word after one more had arrived in the cycle
+before, so a stream that never pauses is taken at two words in three
+cycles.
 
 Channel stream
 --------------
@@ -154,7 +158,9 @@ Pass command and slices
 hb_cmd_valid is high for one cycle, and the command fields are valid in that
 cycle only. hb_valid is then high for the P cycles that follow, and carries
 slice t of the pass in the (t+1)-th of them. The next command may come in
-the last slice cycle of a pass, so passes can follow without a gap. A lane
+the last slice cycle of a pass, so passes can follow without a gap. After
+the last slice of a Z pass, at least ⌈16/L⌉ cycles without a slice must pass
+before the next slice, because the z write-back needs all of them at L = 4. A lane
 whose entry would be 1024 or more gets zero.
 
 rb_data carries, in the cycle of slice t, residual word {slot, m} with m the
@@ -165,7 +171,9 @@ R pass write-back
 ~~~~~~~~~~~~~~~~~
 
 In an R pass the tile returns r(m) of every row, in row order, as one
-rw_valid cycle each. The top writes rw_data into bits 31:0 of word rw_addr
+rw_valid cycle each. r(m) is on rw_* exactly 8 cycles after the cycle in
+which the slice holding entry 16m + 15 is on hb_data, so r(63) arrives 8
+cycles into the next pass. The top writes rw_data into bits 31:0 of word rw_addr
 of the tile's own residual macro.
 
 Configuration writes
@@ -196,7 +204,11 @@ Register file and residual words
 
 Register-file entry {slot, k} holds x̂(k) of the slot, and z(k) between a Z
 pass and its denoiser job. Read ports 0 to L−1 feed the lanes, port L the
-denoiser and port L+1 the result drain. Write ports 0 and 1 take the z
+denoiser and port L+1 the result drain. At L = 2 and 4 lane l only ever
+reads the layers k with k mod L = l, so its port selects among those 32/L
+entries (8 at L = 4). At L = 3 every lane port selects among all 32. The
+read takes one cycle from the address register to the operand register at
+every L. Write ports 0 and 1 take the z
 write-back and port 2 the denoiser's x̂.
 
 Residual word {slot, m} of tile t holds y(m) in bits 63:32 and r(m) in bits

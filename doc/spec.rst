@@ -120,8 +120,8 @@ LSB of c).
 
 For any z and g, g·n is at most 4,095, so S stays below 131,041 and c below
 16,381. The saturation of c therefore never acts. Likewise the sum of ramps
-stays within ±1,920, so x̂ never saturates. Both saturations are kept
-because the formats require them, and no test can reach them.
+stays within ±1,920, so x̂ never saturates, and o(m) always fits 32 bits.
+The RTL leaves these three clamps out, because no input can make them act.
 
 Gain table index
 ~~~~~~~~~~~~~~~~
@@ -154,8 +154,10 @@ except that it leaves S = ⌈16/L⌉ idle cycles after every Z pass, so that the
 two z write ports can empty the accumulators. The denoiser job of slot A runs
 during Z(B), and that of slot B during the following R(A), which may belong
 to the next group. At L = 4 a group takes 16·256 + 8·4 = 4,128 cycles when no
-pass is held, and the steady interval between group completions must not
-exceed 4,300 cycles.
+pass is held. A group completes at the edge at which its last soft word is
+transferred. With both sources always valid and soft_ready high, the
+interval between two consecutive completions, from the third group on, must
+not exceed 4,300 cycles at L = 4.
 
 Holds
 ~~~~~
@@ -167,7 +169,8 @@ A pass is held only at its start. The first pass of group n waits until:
 * the configuration of group n is written into bank n mod 2.
 
 A Z pass of iteration 1 of slot X waits until the results of slot X of the
-previous group have been read out by the output collector.
+previous group have been read out by the output collector. A slot counts as read
+out when the collector has received its last result word.
 
 Groups and storage sets
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,11 +200,13 @@ The load of group n starts when all of these hold:
 
 * observation set n mod 2 is complete;
 * the group whose y the residual macros hold (if any) has finished its R(B)
-  pass of iteration 4, which is the last pass that reads y.
+  pass of iteration 4, which is the last pass that reads y, and the tiles
+  have returned r(63) of that pass.
 
 A load never writes a residual word in the cycle in which the same word is
 read, because the macro gives no defined read data then. A load write that
-would meet such a read waits one cycle.
+would meet such a read waits one cycle and is checked again, so it can wait
+up to 16/L cycles in a row, since a pass reads one word for that long.
 
 An observation set is free again once its y load has finished.
 
@@ -267,13 +272,23 @@ port registers cleared, or may rise        edge 3     edge 5
 The port registers are those behind obs_ready, chan_ready and soft_valid.
 A port register is held in reset from one stage before the units behind it
 until every unit that the port feeds, the tiles included, has left reset.
-So obs_ready and chan_ready are low from edge 3 after assertion until edge 5
-after release, the first transfer can be taken at edge 6, and soft_valid
-stays low over the same window.
+The port registers clear at edge 3, so a transfer can still complete at
+edge 3, and none completes from edge 4 after assertion to edge 5 after
+release. obs_ready and chan_ready rise at edge 5 after release, the first
+transfer is taken at edge 6, and soft_valid stays low over the same window.
+A word taken at edge 3 or earlier is lost with the reset, and a soft word
+sent then has left the block.
+
+While rst_n is low and until the port registers may rise again, a source may
+drop valid or change its word. It offers the first word of a matrix or
+packet when the port can take a transfer.
 
 The minimum length of a reset is three rising edges of core_clk with rst_n
 low. That gives every register one reset cycle even if the synchronizer's
 first stage misses the first edge.
+
+Clock gates of banks that have a reset include the unit's reset in their
+enable. Data banks have no reset and open only on their load.
 
 A reset clears every control register, the staging configuration (to the
 values in the table above), both configuration banks' valid state, all

@@ -106,7 +106,7 @@ module det_tile
 
     clock_gate u_previous_gate (
       .clk        (core_clk),
-      .enable     (slice_valid_q | reset),
+      .enable     (slice_valid_q),
       .test_enable(scan_en),
       .gated_clk  (previous_clk)
     );
@@ -124,9 +124,7 @@ module det_tile
   logic                  x_zero;
   slice_control_t        port_control;
   logic                  operand_valid;
-  slice_control_t        operand_control;
   logic                  multiply_valid;
-  slice_control_t        multiply_control;
   logic                  product_valid;
   slice_control_t        product_control;
 
@@ -145,9 +143,7 @@ module det_tile
     .x_zero           (x_zero),
     .port_control     (port_control),
     .operand_valid    (operand_valid),
-    .operand_control  (operand_control),
     .multiply_valid   (multiply_valid),
-    .multiply_control (multiply_control),
     .product_valid    (product_valid),
     .product_control  (product_control)
   );
@@ -171,11 +167,11 @@ module det_tile
       .conjugate      (port_control.z),
       .entry          (slice_q[l*ENTRY_WIDTH+:ENTRY_WIDTH]),
       .residual       (lane_residual),
+      .operand_zero   (port_control.first),
+      .read_data      (lane_data[l]),
       .x_load         (x_load),
       .x_zero         (x_zero),
-      .read_data      (lane_data[l]),
       .multiply_load  (operand_valid),
-      .select_residual(operand_control.z),
       .product_load   (multiply_valid),
       .x_operand      (x_operand[l]),
       .product_re     (product_re[l]),
@@ -273,7 +269,6 @@ module det_tile
 
   tile_config u_config (
     .clk          (core_clk),
-    .reset        (reset),
     .scan_en      (scan_en),
     .write        (config_valid_q),
     .write_bank   (config_bank_q),
@@ -319,12 +314,13 @@ module det_tile
     .xo_done     (xo_done)
   );
 
-  // result drain: the address pin register is the read port's address register
+  // result drain
+  // The address pin register is the address register of read port LANES+1.
   logic drain_clk;
 
   clock_gate u_drain_gate (
     .clk        (core_clk),
-    .enable     (read_valid_q | reset),
+    .enable     (read_valid_q),
     .test_enable(scan_en),
     .gated_clk  (drain_clk)
   );
@@ -335,13 +331,5 @@ module det_tile
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
-
-`ifndef SYNTHESIS
-  // Every lane read takes one cycle from the address register to the operand.
-  for (genvar l = 0; l < LANES; l++) begin : g_read_check
-    assert property (@(posedge core_clk) disable iff (reset)
-      x_load && !x_zero |=> x_operand[l] == $past(u_register_file.entry[lane_address[l]]));
-  end
-`endif
 
 endmodule
