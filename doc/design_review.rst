@@ -1,0 +1,46 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults they could show. A second reading of the plan added
+cases 13 to 17. The table keeps each finding, the fix that is now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs, as in the verification plan.
+
+===  ==========================================================  ========  ==============================================================  ==================================================
+#    failing case                                                severity  fix                                                             covered by
+===  ==========================================================  ========  ==============================================================  ==================================================
+1    no y for the first group after reset or after a gap          high      the y load is a job of its own, started when the set is         bench ``test=workload`` (first group after reset),
+                                                                            complete and the held group has finished its last R pass, or    ``test=gaps`` (gap of thousands of cycles)
+                                                                            at once when no group is held; a group's first pass waits
+                                                                            for its load
+2    the z write-back cannot empty the accumulators at L = 4     high      accumulators start from x̂(k) on row 0, and ⌈16/L⌉ idle          bench ``test=workload`` (every layer against the
+                                                                            cycles follow every Z pass                                      model), tile assertion on accumulator reuse
+3    iteration 1 inherits the previous group's x̂, c and τ        high      the pass command carries the iteration, and iteration 1 takes   bench ``test=workload`` (six groups with
+                                                                            zero for x̂ and c·r_prev and the bank's initial τ                different data), four-state reset run
+4    L = 3 excluded from the accepted range                       high      H is swept as one stream of 1,024 entries, L a cycle, with      ``tests/run_lanes`` at L = 2 and 3, cell counts in
+                                                                            the L = 3 slices crossing rows                                   runs/ at L = 2, 3 and 4
+5    a configuration bank released before its last soft word      high      the last denoiser job copies τ and the tag into the slot's      bench ``test=backpressure``
+                                                                            result registers
+6    a group starts on a stale or partly written bank             high      packets update a full staging copy, the observation packet      bench ``test=config``
+                                                                            commits it, the first pass waits for the bank write
+7    the Z accumulator overflows 32 bits                          high      every accumulator add saturates, in the model too              bench ``test=fullscale``
+8    a synchronous reset misses banks behind a shut clock gate    high      every clock gate's enable includes its unit's reset             bench ``test=reset_mid``, four-state reset run
+9    ports accept transfers while the logic behind them is in     high      port registers take the reset one stage early and are           bench ``test=reset_mid``, ``test=reset_start``
+     reset                                                                  released after every unit behind them
+10   the tile was sized from its area before scan and growth      high      outline sized for about 5,750 µm² after routing, corrected      placement runs in runs/ (utilization)
+                                                                            from the first placement
+11   the observation sets do not fit west of column 0             high      the sets sit between the residual pairs of columns 0 and 1      top floorplan check (overlap and legality)
+12   one feed point per bump overstates the top's drop            medium    each bump is fed at points across its pad on M9                 IR analysis at the first floorplan of each level
+13   a group waiting for H has its y and configuration            high      a y load starts only after the held group's last R pass, and    bench ``test=gaps`` (H late after reset)
+     overwritten by later groups                                            a bank is rewritten only after its group's last denoiser job
+14   the top IR analysis leaves out the tiles' current            high      each tile instance carries its workload power in the top's     top IR analysis at the floorplan, sign-off ir
+                                                                            IR analysis, and a run without one fails
+15   a configuration packet changes a copy already committed      high      the parser takes no header from a commit until the copy is      bench ``test=config``
+                                                                            written into its bank
+16   the y load writes a residual word in the cycle in which a    high      a load write that meets a read of the same word waits one      own macro model returns unknown data on such a
+     Z pass reads it                                                        cycle                                                           collision, top assertion, every bench run
+17   after a reset in mid-matrix, later H stays misaligned        medium    both sources must restart at the first word of a matrix and     bench ``test=reset_start`` (mid-matrix and
+                                                                            of a packet after a reset, as the specification states          mid-packet resets)
+===  ==========================================================  ========  ==============================================================  ==================================================
