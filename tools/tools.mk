@@ -1,0 +1,15 @@
+# Tool commands for the build. The Makefile names only these variables.
+
+THREADS := 4
+
+# Synthesis: $(SYNTH) TOP SDC OUT_DIR SOURCES [MACRO_LIBS]
+SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# Place and route: $(PNR) SCRIPT, with DESIGN naming the level
+PNR = laypnr -threads $(THREADS) -no_splash -exit
+
+# Simulation: $(SIM) FILES.. --top TB
+SIM = poppy sim
+
+# Equivalence: $(EQUIV) --config JOB
+EQUIV = eqcheck --threads $(THREADS)
