@@ -1,0 +1,219 @@
+Vaasa-DET floorplan
+===================
+
+Vaasa-DET is laid out at two levels. The tile ``det_tile`` is hardened once
+and placed eight times, and the top level ``vaasa_det`` holds the eight tiles,
+the 18 SRAMs and the top logic (parser, H feeder, residual feeder and output
+collector). The tiles sit in two rows of four, one row on either side of an
+east-west spine that carries the SRAMs and the top logic. Every tile pin is on
+the tile's spine edge, so the north row is placed as drawn (R0) and the south
+row mirrored about the x axis (MX), which keeps the pin order along x.
+
+All positions below are in um, lower left corners, as the floorplan script
+places them for the tile outline of 112.32 x 79.92 um. The script reads the
+tile's size from its abstract and derives everything else from it, so the
+numbers move with the tile.
+
+Tile outline
+------------
+
+The tile is sized for its routed area. Its cells are estimated at about
+4,800 um² of cells before scan, 330 um² for the scan flops and about 12% for
+the clock tree and repair, about 5,750 um² in all. At the target of 64%
+utilization after routing that needs about 9,000 um². The long side faces the
+spine because two rows of tiles standing the other way would be taller than
+half the width of four columns, and no 2:1 top could hold them.
+
+The tile's core is 2,040 sites by 288 rows (110.16 x 77.76 um) with a 1.08 um
+margin all round, which gives 112.32 x 79.92 um. Both sides are multiples of
+the site, the row and the M4 and M5 track pitches, so mirrored copies at the
+top keep their pins on tracks. The tile routes on M1 to M5, has M4 and M5
+supply straps, and its supply pins are its M5 straps.
+
+Top outline
+-----------
+
+The top's outline follows from the tile, the channels between the tiles, the
+spine and a margin at the die edge for the port buffers.
+
+=====================  ======  ==============================================
+item                   um      note
+=====================  ======  ==============================================
+die margin             5       port buffers between the die edge and the tiles
+tile channel           12      the specification's largest plain channel
+spine                  77      42 um upright SRAMs, 17.5 um above and below
+die width              495.28  2 x 5 + 4 x 112.32 + 3 x 12
+die height             246.84  2 x 5 + 2 x 79.92 + 77
+core                   1.08    inset from the die, snapped to rows and sites
+=====================  ======  ==============================================
+
+The die is 495.28 x 246.84 um (2.01:1) and the core 493.07 x 244.62 um. The
+tile origins stay on the 0.048 um M5 track pitch. The column pitch is the
+tile width plus the channel, rounded down to that pitch, so a channel can come
+out narrower than 12 um but never wider.
+
+The 77 um spine is set by the 42 um height of the upright SRAMs. The 17.5 um
+left above and below each macro hold the feeder registers and the repeaters
+that drive the tiles' pins in each row, since the H broadcast has one cycle
+from the feeder's register bank to every tile's port register.
+
+=========  ===========  ===========  ===========
+column     x            north row y  south row y
+=========  ===========  ===========  ===========
+0          4.992        161.92       5.00
+1          129.312      161.92       5.00
+2          253.632      161.92       5.00
+3          377.952      161.92       5.00
+=========  ===========  ===========  ===========
+
+Tile t is in column t mod 4, in the north row for t < 4. The spine runs from
+y = 84.92 to 161.92 and its centre line, on which every SRAM is centred, is at
+y = 123.42.
+
+Spine
+-----
+
+From west to east the spine holds the obs port registers and the parser, the
+residual macros of column 0, the four observation macros, the residual macros
+of column 1, the six H macros with the H feeder's register bank between them
+at the die centre, the residual macros of columns 2 and 3, and the output
+collector at the east end. The four observation macros need about 67 um side
+by side and cannot be stacked in the spine, so they sit between the residual
+pairs of columns 0 and 1.
+
+Every SRAM stands upright, because all of its signal pins are on one vertical
+edge on M4: the west edge as drawn (R0), the east edge when mirrored (MY). Each
+macro faces the logic it serves. The script finds the macros by master name
+and instance name (``u_hset_<set>_<slice>``, ``u_obs_<set>_<half>`` and
+``u_resid_<t>``, each around its wrapper's ``u_mem``) and places them in
+groups, west to east, with the gap between two neighbours set by what faces
+across it:
+
+==========================  ====  ==========================================
+across the gap              um    use
+==========================  ====  ==========================================
+two pin edges, observation  10    the set's read and write logic
+two pin edges, H sets       12    the H feeder's register bank
+one pin edge                6     pin escapes and hold buffers
+two back edges              2     supply straps only
+==========================  ====  ==========================================
+
+The groups are anchored as follows:
+
+- each residual pair is centred under its column, the north tile's macro on
+  the west facing west and the south tile's on the east facing east;
+- the observation sets are centred between the centres of columns 0 and 1,
+  and the two halves of a set face each other;
+- the H sets are centred on the die, set 0 west and set 1 east, all six
+  facing the register bank between them, with slice 0 nearest to it.
+
+=====================  ==================  =======  =======  ===========
+instance               macro               x        y        orientation
+=====================  ==================  =======  =======  ===========
+u_resid_0.u_mem        fakeregfile_128x64  51.792   106.656  R0
+u_resid_4.u_mem        fakeregfile_128x64  62.152   106.656  MY
+u_obs_0_0.u_mem        fakeram_256x64      78.872   102.432  MY
+u_obs_0_1.u_mem        fakeram_256x64      105.592  102.432  R0
+u_obs_1_0.u_mem        fakeram_256x64      124.312  102.432  MY
+u_obs_1_1.u_mem        fakeram_256x64      151.032  102.432  R0
+u_resid_1.u_mem        fakeregfile_128x64  176.112  106.656  R0
+u_resid_5.u_mem        fakeregfile_128x64  186.472  106.656  MY
+u_hset_0_2.u_mem       fakeram7_256x32     204.560  102.432  MY
+u_hset_0_1.u_mem       fakeram7_256x32     218.920  102.432  MY
+u_hset_0_0.u_mem       fakeram7_256x32     233.280  102.432  MY
+u_hset_1_0.u_mem       fakeram7_256x32     253.640  102.432  R0
+u_hset_1_1.u_mem       fakeram7_256x32     268.000  102.432  R0
+u_hset_1_2.u_mem       fakeram7_256x32     282.360  102.432  R0
+u_resid_2.u_mem        fakeregfile_128x64  300.432  106.656  R0
+u_resid_6.u_mem        fakeregfile_128x64  310.792  106.656  MY
+u_resid_3.u_mem        fakeregfile_128x64  424.752  106.656  R0
+u_resid_7.u_mem        fakeregfile_128x64  435.112  106.656  MY
+=====================  ==================  =======  =======  ===========
+
+That leaves 8.36 um in front of the east-facing residual macro of column 0 and
+the west-facing one of column 1, about 9.7 um on either side of the H group,
+and about 50 um at each end of the spine for the parser and for the output
+collector. Rows are cut 1 um around every macro and tile, so no cell sits
+against one, and the rows beside the macros get taps of their own.
+
+Ports
+-----
+
+=============  ====================================  =====================
+edge           ports                                 span
+=============  ====================================  =====================
+west           obs_*, core_clk, rst_n, scan_en,      the spine, y 84.92 to
+               scan_in                               161.92, on M4
+north          chan_*                                x 244.5 to 247.6, M5
+east           soft_*, scan_out                      the spine, on M4
+=============  ====================================  =====================
+
+The chan ports sit in bus order on consecutive M5 tracks, just west of the die
+centre above the channel between columns 1 and 2 (x 241.63 to 253.63), so
+the H write path runs straight down that channel to the H sets. The west and
+east ports stay within the spine's height, where their registers are.
+
+Layers
+------
+
+Signals route on M1 to M7. The tile abstract obstructs M1 to M5 over its
+whole outline, so the top's wires cross the tiles on M6 and M7 only. M8 and
+M9 carry the supply mesh alone.
+
+Power grid
+----------
+
+The top has an M8/M9 mesh fed at the SoC's bumps, which we assume 50 um
+apart in both directions for each rail, with 16 um pads. The VDD bumps are
+taken at (12.5 + 50i, 12.5 + 50j) and the VSS bumps 25 um further in both x
+and y. The mesh has seven strap pairs per 50 um on each layer, so a strap of
+the right rail runs under the centre of every bump and two more of its straps
+lie under the same pad, 7.14 um to either side.
+
+=====  ==========  ==========  ================================================
+layer  width (um)  pitch (um)  role
+=====  ==========  ==========  ================================================
+M1     0.018       0.54        followpins of the spine and channel rows
+M2     0.018       0.54        followpins over M1, as the kit's flows have them
+M5     0.12        5.4         spine and channels, crossing the rails
+M6     0.288       2.7         everywhere, crossing the tiles' M5 supply straps
+M7     0.544       5.4         everywhere
+M8     1.6         7.143       mesh
+M9     1.6         7.143       mesh, under the bumps
+=====  ==========  ==========  ================================================
+
+The pitch is that of one rail, and the other rail's straps lie halfway
+between. Over each tile the M6 straps take vias to the tile's M5 straps, which
+are its supply pins. Each SRAM has a macro grid of M5 straps every 2.16 um
+that cross its M4 supply rails. The V6 cuts between M6 and M7 are spaced
+0.078 um and the V8 cuts between M8 and M9 0.114 um, because the default
+arrays break the kit's cut spacing there.
+
+The static drop of 3% per rail is shared as 0.5% in the tile and 2.5% at the
+top. The top's IR analysis runs at the typical corner (0.70 V). It feeds each
+bump at four points 4 um apart along each of its rail's three M9 straps under
+the pad, takes every tile's power through the tile's M5 pins, and takes 2 mW
+for each 256x32, 3 mW for each 256x64 and 3.5 mW for each 128x64 macro. The
+top's own cells count at the default activity. The tile's power is its own
+measured workload power once that exists, and until then the tile's planning
+estimate (120 mW, the placed tile at the default activity), so the result is
+an estimate. The run fails when either rail is over 2.5%.
+
+Most of the drop is in taking the tiles' current from the mesh down to their
+M5 straps. With the M6 and M7 straps at twice the pitches in the table, the
+first placement (on a stand-in abstract with the tile's M5 straps) read 2.4%
+on VDD and 2.7% on VSS. At the pitches in the table, with the tile's own
+abstract, it read:
+
+====  ==========  ===============  ===============================
+rail  worst drop  share of 0.70 V  where
+====  ==========  ===============  ===============================
+VDD   9.5 mV      1.35%            north row, u_tile_3
+VSS   13.1 mV     1.87%            south row, u_tile_4 (south-west)
+====  ==========  ===============  ===============================
+
+Each rail is worst in the row that lies farther from its bumps. The VDD bump
+rows run from y = 12.5 to 212.5, which leaves the north row's top edge 29 um
+beyond the last one, and the VSS rows run from 37.5 to 237.5, which leaves
+the south row's bottom edge 32.5 um before the first. The south-west tile is
+also west of the first VSS bump column.
