@@ -19,3 +19,52 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# Port budgets of the tile, derived from the top's floorplan in the
+# document "Tile port budgets". They hold in both modes, except that the
+# scan ports have the shift period's budget in shift.
+[[timing.port]]
+name = ["hb_*", "cfg_*", "xo_rd_valid", "xo_rd_addr*", "rst_n", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.015, 0.23]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["shift"]
+input_ns = [0.015, 2.3]
+
+[[timing.port]]
+name = ["hb_*", "cfg_*", "xo_rd_valid", "xo_rd_addr*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.015, 0.23]
+
+[[timing.port]]
+name = ["rb_*"]
+modes = ["func", "shift"]
+input_ns = [0.015, 0.13]
+
+[[timing.port]]
+name = ["xo_done*", "xo_rd_data*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.17]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.3]
+
+[[timing.port]]
+name = ["xo_done*", "xo_rd_data*"]
+modes = ["shift"]
+output_ns = [0.0, 0.17]
+
+[[timing.port]]
+name = ["rw_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.08]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
