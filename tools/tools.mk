@@ -13,3 +13,6 @@ SIM = poppy sim
 
 # Equivalence: $(EQUIV) --config JOB
 EQUIV = eqcheck --threads $(THREADS)
+
+# Layout netlist against RTL: $(EQUIV_LAYOUT) TOP NETLIST OUT_DIR SOURCES STAGES "BOXES" "LIBERTY"
+EQUIV_LAYOUT = EQUIV_THREADS=$(THREADS) tools/equiv.sh
