@@ -64,25 +64,89 @@ $(TILE)/placed.odb: LEVEL_DIR := $(TILE)
 $(TILE)/placed.odb: $(call stamps,$(TILE)/stitched.odb $(TILE_FLOW) flow/scripts/place.tcl)
 	$(call timed,place,$(TILE_PNR) flow/scripts/place.tcl)
 
+$(TILE)/cts.odb: LEVEL_DIR := $(TILE)
+$(TILE)/cts.odb: $(call stamps,$(TILE)/placed.odb $(TILE_FLOW) flow/scripts/cts.tcl)
+	$(call timed,cts,$(TILE_PNR) flow/scripts/cts.tcl)
+
+$(TILE)/global_route.odb: LEVEL_DIR := $(TILE)
+$(TILE)/global_route.odb: $(call stamps,$(TILE)/cts.odb $(TILE_FLOW) flow/scripts/global_route.tcl)
+	$(call timed,global_route,$(TILE_PNR) flow/scripts/global_route.tcl)
+
+$(TILE)/routed.odb: LEVEL_DIR := $(TILE)
+$(TILE)/routed.odb: $(call stamps,$(TILE)/global_route.odb $(TILE_FLOW) flow/scripts/route.tcl)
+	$(call timed,route,$(TILE_PNR) flow/scripts/route.tcl)
+
+$(TILE)/final.odb: LEVEL_DIR := $(TILE)
+$(TILE)/final.odb: $(call stamps,$(TILE)/routed.odb $(TILE_FLOW) flow/scripts/finish.tcl)
+	$(call timed,finish,$(TILE_PNR) flow/scripts/finish.tcl)
+
+$(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
+
+# GDS: the routed DEF merged with the kit's cell layouts by the flow's
+# KLayout script. The technology file names its LEFs from the DEF's folder.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+ASAP7_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(ASAP7_LEFS) --reference-dir $(TILE)
+
+$(TILE)/final.gds: LEVEL_DIR := $(TILE)
+$(TILE)/final.gds: $(call stamps,$(TILE)/final.def) $(TILE)/klayout.lyt
+	$(call timed,gds,klayout -zz -rd design_name=det_tile -rd in_def=$(TILE)/final.def \
+		-rd in_files="$(ASAP7_GDS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+		-rd tech_file=$(TILE)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@! grep -q '^\[ERROR\]' $(TILE)/gds.log
+
+# Views of the routed tile for the top, one corner a session, with the
+# SPEF of each corner
 TILE_VIEWS := $(TILE)/det_tile.lef $(foreach corner,slow fast typical,$(TILE)/det_tile_$(corner).lib)
 
 $(TILE)/det_tile_%.lib: LEVEL_DIR := $(TILE)
-$(TILE)/det_tile_%.lib: $(call stamps,$(TILE)/placed.odb $(TILE_FLOW) flow/scripts/views.tcl)
+$(TILE)/det_tile_%.lib: $(call stamps,$(TILE)/final.odb $(TILE_FLOW) flow/scripts/views.tcl)
 	$(call timed,views_$*,VIEW_CORNER=$* SDC_NO_DRIVERS=1 $(TILE_PNR) flow/scripts/views.tcl)
 
-$(TILE)/det_tile.lef: $(TILE)/det_tile_slow.lib
+$(TILE)/det_tile.lef $(TILE)/det_tile_slow.spef: $(TILE)/det_tile_slow.lib
+$(TILE)/det_tile_%.spef: $(TILE)/det_tile_%.lib ;
+
+$(TILE)/VIEWS_READY: $(TILE_VIEWS)
+	date -u '+det_tile routed views written %Y-%m-%d %H:%M UTC' > $@
+
+# Equivalence of the final netlist with the RTL, scan_en held low and the
+# scan outputs taken off both sides
+TILE_EQUIV_LIBS := $(foreach vt,LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach group,SIMPLE AO OA,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz))
+
+$(TILE)/equiv.log: LEVEL_DIR := $(TILE)
+$(TILE)/equiv.log: $(call stamps,$(TILE)/final.v $(TILE)/sources.f $(TILE_RTL) tools/equiv.sh)
+	$(call timed,equiv,$(EQUIV_LAYOUT) det_tile $(TILE)/final.v $(TILE)/equiv $(TILE)/sources.f \
+		$(TILE)/stages "" "$(TILE_EQUIV_LIBS)")
+
+runs/det_tile_routed.png: LEVEL_DIR := $(TILE)
+runs/det_tile_routed.png: $(call stamps,$(TILE)/final.def flow/scripts/picture.tcl)
+	$(call timed,picture,DEF=$(TILE)/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -threads $(THREADS) -no_splash -exit flow/scripts/picture.tcl)
 
 runs/det_tile_placed.png: LEVEL_DIR := $(TILE)
 runs/det_tile_placed.png: $(call stamps,$(TILE)/placed.odb flow/scripts/picture.tcl)
-	$(call timed,picture,DEF=$(TILE)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(call timed,picture_placed,DEF=$(TILE)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -threads $(THREADS) -no_splash -exit flow/scripts/picture.tcl)
 
-.PHONY: synth-det_tile floorplan-det_tile place-det_tile views-det_tile picture-det_tile check-det_tile
+.PHONY: synth-det_tile floorplan-det_tile place-det_tile cts-det_tile route-det_tile final-det_tile \
+	gds-det_tile views-det_tile equiv-det_tile picture-det_tile check-det_tile
 synth-det_tile: $(TILE)/synth.v
 floorplan-det_tile: $(TILE)/pdn.odb
 place-det_tile: $(TILE)/placed.odb
-views-det_tile: $(TILE_VIEWS)
-picture-det_tile: runs/det_tile_placed.png
+cts-det_tile: $(TILE)/cts.odb
+route-det_tile: $(TILE)/routed.odb
+final-det_tile: $(TILE)/final.odb
+gds-det_tile: $(TILE)/final.gds
+views-det_tile: $(TILE)/VIEWS_READY
+equiv-det_tile: $(TILE)/equiv.log
+picture-det_tile: runs/det_tile_routed.png runs/det_tile_placed.png
 
 check-det_tile: $(TILE)/placed.odb
 	scripts/slvt_share $(TILE)/placed.def
@@ -100,3 +164,5 @@ cells: $$(CELL_REPORTS)
 	@for report in $(CELL_REPORTS); do echo "== $$report"; cat $$report; done
 
 include flow/vaasa_det/vaasa_det.mk
+include flow/lanes.mk
+include ci.mk

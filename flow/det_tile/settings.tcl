@@ -7,6 +7,11 @@ set netlist $build_dir/synth.v
 set sdc_file constraints/det_tile.sdc
 set vt_flavours {L SL}
 
+# Cells that repair may not add
+# The fractional sizes have the kit's narrowest pins, which the router reaches
+# worst, and scan swap takes DFFHQN alone.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
 # Floorplan
 # About 112 x 80 um. Width and height are multiples of the site and of the
 # M5 and M4 pitches, so mirrored copies at the top stay on track.
@@ -62,3 +67,27 @@ set place_density 0.70
 set placed_utilization_window {0.50 0.62}
 set routing_layers M2-M5
 set clock_routing_layers M3-M5
+
+# Clock tree
+# The skew bound keeps the port registers near the mean arrival, within the
+# 30 ps that sign-off allows on this kit. The slew aim at the slow corner
+# leaves the typical corner under its 60 ps.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_max_slew 55
+
+# Repair after the tree
+# Both corners are loaded. The hold margin covers the few ps by which
+# hold inside the tile reads worse in flat timing of the top.
+set setup_margin 5
+set hold_margin 10
+
+# Repair after routing
+set routed_hold_margin 5
+
+# Finish
+# Every row is filled, one site at the least, with fillers of the flavour
+# beside them. The netlist leaves out the cells that carry no logic.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat TAPCELL_ASAP7_75t_L $fill_cells]

@@ -4,6 +4,7 @@ source flow/scripts/load.tcl
 read_views slow
 read_db $build_dir/stitched.odb
 read_constraints
+set_dont_use $dont_use
 
 # Repair
 # The stitched chains add short nets only, so the global placement stands.

@@ -35,6 +35,36 @@ proc output_net {block inst} {
   return $net
 }
 
+# The RTL drives each scan output low, from a tie cell and maybe a buffer.
+# Once the port is taken off, that chain drives nothing: its cells and nets
+# go, back to a tie that still has other loads.
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength $drivers] != 1} return
+    set inst [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      set next NULL
+    } elseif {[string match BUF* $master]} {
+      set next [[$inst findITerm A] getNet]
+    } else {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
 # Flops by place
 set flops {}
 foreach inst [$block getInsts] {
@@ -86,27 +116,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous [output_net $block $inst]
   }
 
-  # scan_out takes the last flop's output in place of the RTL's tie cell
+  # scan_out takes the last flop's output in place of the RTL's constant
   set bterm [$block findBTerm $scan_out_port\[$chain\]]
   set old_net [$bterm getNet]
   $bterm disconnect
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set ties {}
-    set loads 0
-    foreach iterm [$old_net getITerms] {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $old_net
-    }
-  }
+  remove_dead_drivers $old_net
   $bterm connect $previous
 
   puts $writer "chain $chain [llength $order] $scan_in_port\[$chain\] $scan_out_port\[$chain\]"
