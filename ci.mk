@@ -2,19 +2,21 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci model-check lanes-ci signoff-function-det_tile signoff-function-vaasa_det \
-	early-det_tile early-vaasa_det flow-ci
-
-model-check:
-	python3 model/test_model.py
-
-lanes-ci:
-	tests/run_lanes
+.PHONY: ci signoff-function-det_tile signoff-function-vaasa_det \
+	early-det_tile early-vaasa_det flow-ci gate-det_tile gate-vaasa_det
 
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_DIR)/function-$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-$*
 
-flow-ci: place-det_tile views-det_tile check-det_tile place-vaasa_det check-vaasa_det ir-vaasa_det
+flow-ci: gds-det_tile views-det_tile check-det_tile gds-vaasa_det check-vaasa_det ir-vaasa_det
+
+gate-det_tile: $(TILE)/final.odb
+	DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR) scripts/flow_gate.tcl > $(TILE)/gate.log 2>&1 || { grep flow_gate $(TILE)/gate.log; tail -5 $(TILE)/gate.log; exit 1; }
+	@grep flow_gate $(TILE)/gate.log
+
+gate-vaasa_det: $(TOP)/final.odb
+	DESIGN=vaasa_det $(PNR) scripts/flow_gate.tcl > $(TOP)/gate.log 2>&1 || { grep flow_gate $(TOP)/gate.log; tail -5 $(TOP)/gate.log; exit 1; }
+	@grep flow_gate $(TOP)/gate.log
 
 early-det_tile: $(TILE)/placed.odb
 	signoff run signoff/det_tile.toml --early $(TILE)/placed.def -j $(THREADS) --out $(CI_DIR)/early-det_tile
@@ -22,8 +24,9 @@ early-det_tile: $(TILE)/placed.odb
 early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
-CI_STEPS := model-check lanes-ci signoff-function-vaasa_det signoff-function-det_tile \
-	flow-ci early-det_tile early-vaasa_det
+CI_STEPS := model-check lanes xcheck signoff-function-vaasa_det signoff-function-det_tile \
+	flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
+	early-det_tile early-vaasa_det scan-shift
 
 ci:
 	@mkdir -p $(CI_DIR)

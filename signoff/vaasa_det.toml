@@ -1,4 +1,4 @@
-include = "signoff/vaasa_det.limits.toml"
+include = ["signoff/vaasa_det.limits.toml", "signoff/vaasa_det.power.toml"]
 design = "designs/vaasa_det.json"
 
 [files]
@@ -41,5 +41,4 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset input, taken through the two-stage reset synchronizer"
+reason = "asynchronous reset input, taken through the two-stage reset synchronizer in every mode; scan has no reset bypass"
