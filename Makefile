@@ -165,4 +165,5 @@ cells: $$(CELL_REPORTS)
 
 include flow/vaasa_det/vaasa_det.mk
 include flow/lanes.mk
+include tests/tests.mk
 include ci.mk

@@ -63,7 +63,7 @@
       "+test=config +case=config",
       "+test=fullscale +case=fullscale",
       "+test=malformed +case=malformed",
-      "+test=reset_mid +case=workload +seed=1",
+      "+test=reset_mid +case=midreset +seed=1",
       "+test=reset_start +case=midreset +seed=1",
       "+test=reset_start +case=midreset +seed=2",
       "+test=reset_start +case=midreset +seed=3"

@@ -67,21 +67,26 @@ run                                              stimulus                       
                                                  ``soft_ready`` high                              from the third group on, at most 4,300 cycles    3 and 7
                                                                                                   at L = 4, printed as ``FIGURE group_cycles``
 ``+test=backpressure +case=workload +seed=1``    ``soft_ready`` low in random stretches, with a   the tag and τ of every word, against a case      finding 5
-                                                 stall of 2,500 to 6,000 cycles inside slot B of  whose tag changes at every group
-                                                 every even group and just before the last word
-                                                 of every odd group
+                                                 stall of 1,000 to 2,500 cycles inside slot B of  whose tag changes at every group
+                                                 every even group, which holds the next group's
+                                                 Z(B) pass of iteration 1, and one of 4,500 to
+                                                 6,000 cycles just before the last word of every
+                                                 odd group, which holds the Z(A) pass of the
+                                                 group after the next
 ``+test=gaps +case=workload +seed=1``            random gaps on both inputs and ``soft_ready``;   observation packets 0 and 1 are taken while no   findings 1 and
                                                  the channel stream starts only after             channel word has been sent                       13
                                                  observation packets 0 and 1 are in and the
                                                  observation stream has stalled; both streams
                                                  stop before group 3 until group 2 is out, then
-                                                 5,000 idle cycles
+                                                 2,000 idle cycles
 ``+test=config +case=config``                    configuration packets before, between and                                                         findings 6 and
                                                  after observation packets, partial updates                                                        15
-``+test=fullscale +case=fullscale``              full-scale H and y, then extreme random values                                                    finding 7
+``+test=fullscale +case=fullscale``              full-scale H and y, then extreme random values,  the Onsager term with c above 3, a ramp 64       finding 7
+                                                 then four groups on a diagonal channel (see      inside its clip, and gain entries read from
+                                                 below)                                           both banks while the other bank is rewritten
 ``+test=malformed +case=malformed``              unknown types, wrong lengths, reserved and
                                                  spare bits set
-``+test=reset_mid +case=workload +seed=1``       a reset of minimum length while group 0 or 1     words before the reset against the case's        findings 8
+``+test=reset_mid +case=midreset +seed=1``       a reset of minimum length while group 0 or 1     words before the reset against the case's        findings 8
                                                  streams out and both inputs are stalled, with    prefix, the reset window, a word offered in the  and 9
                                                  a soft word held by ``soft_ready`` until the     first cycle after it, the whole case after it
                                                  edge at which the reset reaches the port
@@ -101,6 +106,32 @@ clear, so that word is taken at that edge and ``soft_valid`` must be low at the
 next. The bench prints the valid signals at both edges and the edge at which
 each source's first word is taken after the reset.
 
+Groups 2 to 5 of ``fullscale`` set only H(k, k), so each real dimension of z
+follows its own row of y and the case can put z exactly where a check needs
+it. A dimension with y = 0 stays on the zero threshold in every iteration,
+with one ramp on its slope and x̂ = 0, and one at full scale stays off every
+slope. They were added for mutants that survived the first sign-off runs
+(see Coverage and mutants).
+
+* Group 2 keeps 24 dimensions on the zero threshold under gains near 4,095,
+  so c stays between 12,300 and 13,800 (about 3) and the Onsager term
+  decides r on rows 13 and 15. Layer 12 puts z_I = −776 under a gain of
+  4,088, which leaves the ramp at −768 exactly 64 inside its lower clip
+  (v = −32,704). Layer 14 is QPSK at full scale, where any wider
+  constellation would give another x̂. On subcarriers 0 and 8, r of row 13
+  lands on a rounding tie in iteration 2, and the z that follows lies at the
+  edge of a slope.
+* Groups 3 to 5 make every layer QPSK and give each subcarrier d dimensions
+  on the zero threshold, so c = rs(g·d, 3) and τ walks through the gain
+  entries that σ², τ₁ and d select. Their tables are random, a third of the
+  entries small so that τ can fall as well as rise. Tile 0 reads entries 31,
+  27, 23, 11 and 9 of bank 1 in group 3, entries 4 and 27 to 31 of bank 0 in
+  group 4, and entries 2 to 5, 7, 8 and 10 of bank 1 in group 5, with no τ
+  at its clamp. Group 3 reads entries 31 and 11 after group 4's table has
+  been written into bank 0, so an entry that takes a write meant for the
+  other bank or for another entry, or that follows the configuration bus,
+  changes τ.
+
 The lanes case is run by ``tests/run_lanes`` with the RTL built at two and
 three lanes (``+define+VAASA_LANES=2`` and ``3``), with the plain stimulus of
 ``+test=lanes``. The results do not depend on the lane count, so the same
@@ -114,14 +145,160 @@ the soft words and fail the comparison.
 Running
 -------
 
+The own tests have make targets in ``tests/tests.mk``.
+
+=====================  ===========================================================
+target                 runs
+=====================  ===========================================================
+``make bench``         ``tests/run_bench``, every run above in Verilator
+``make lanes``         ``tests/run_lanes``, the lanes case at L = 2 and 3
+``make model-check``   the model's self-checks and ``model/make_cases.py --check``
+``make xcheck``        ``tests/run_xcheck``, the four-state reset check below
+``make scan-shift``    ``tests/run_scan_shift``, the scan shift at both levels
+=====================  ===========================================================
+
 ``tests/run_bench`` builds the bench in Verilator as the sign-off command does
 and runs the list above, printing one line a run with its time and closing
 with the count of passed and failed runs. With ``--four-state`` it runs the
 same list in the four-state simulator named in ``tools/tools.mk``, where the
-registers start unknown, which is the run for the check that no port output
-is unknown after reset. ``--only NAME`` selects runs by part of their name,
+registers start unknown. ``--only NAME`` selects runs by part of their name,
 and ``--case-dir DIR`` reads the cases from another folder. Logs go to
 ``build/bench``.
 
 All runs together must stay under 40 seconds in Verilator, because the
 sign-off command repeats them for the netlists and for every mutant.
+The ten runs simulate 242,293 edges. The four groups that ``fullscale``
+gained add 16,512, and shortening the stalls inside slot B and the gap of
+``gaps`` to what their checks need took back 6,045, so the list is 4.5%
+longer than the 231,826 edges before. The sign-off command's bench check
+took 44 s for them on commit 9f58e34, with the machine's 15 cores under a
+load of about 10, and noted that as over 40 s. An idle machine was not
+available for the measurement.
+
+Four-state reset check
+----------------------
+
+``tests/run_xcheck`` runs ``tests/xcheck_tb.sv`` in the four-state simulator
+that ``SIM`` in ``tools/tools.mk`` names, where every register and memory
+starts unknown. The bench holds ``vaasa_det`` and, beside it, a lone
+``det_tile``.
+
+* The top gets a reset of minimum length from time zero, then the lanes case
+  with random gaps on both inputs. ``soft_ready`` stays low for the first 32
+  edges, so that only the reset can clear ``soft_valid``. Once group 0 is
+  out, a second reset of minimum length comes in mid-traffic, and both
+  sources start again from their first word.
+* The tile gets a reset of three edges, a configuration write into bank 0,
+  and R and Z passes of slot A in iterations 1 and 4 on random data.
+
+From edge 3 after the first reset, where the port registers clear,
+``obs_ready``, ``chan_ready`` and ``soft_valid`` must be known at every edge,
+and ``soft_data`` too while ``soft_valid`` is high. The tile's ``rw_valid``
+and ``xo_done`` must be known from edge 1 after its ``rst_n`` falls, and it
+must return 64 r values a pass and pulse ``xo_done[0]`` once. The run covers
+about 7,100 edges in 2 s and ends with ``XCHECK PASS``. It was seen to fail on
+copies of the RTL in which the reset of ``soft_valid`` (unknown from edge 3 on)
+or of ``xo_done`` in the denoiser (unknown at edge 1) had been removed.
+
+Scan shift
+----------
+
+``tests/run_scan_shift`` shifts a random pattern through every chain with
+``scan_en`` high at the 10 ns shift period, in the simulator that ``SIM``
+names, on the stitched netlists. For the tile it takes
+``build/det_tile/final.v``, or else a netlist that
+``tests/write_netlist.tcl`` writes from the tile's final or placed DEF. For
+the top it takes ``build/vaasa_det/final.v`` (``--top-def`` names another DEF)
+with the tile's netlist in all eight instances. The chain lists are the ones
+that the flow writes, ``build/det_tile/scan_chains.txt`` and
+``build/vaasa_det/scan_chains.txt``, and a missing list or netlist fails the
+check with its name.
+
+A chain of n scan flops must give back the pattern n cycles later, inverted
+when n is odd, because SDFH has only a QN output. Chains 0 to 31 of the top run
+through two pipeline flops on each side of a tile's chain, so they are four
+cycles longer and invert as the tile's chain does. On a mismatch the script
+looks for the length and polarity that the chain does have and prints them.
+The kit's RVT cell models are renamed to the LVT and SLVT names at run time,
+into ``build/scan_shift``, and taps get empty modules. Flop outputs get 50 ps
+there, so that no flop behind a clock gate or a tree buffer can take its
+neighbour's new value in the same time step, as zero-delay simulation allows.
+
+=========  ======  ======================================================  ======
+level      chains  length in cycles                                        time
+=========  ======  ======================================================  ======
+det_tile   4       1,528 (not inverted), 1,529 three times (inverted)      2 s
+vaasa_det  36      1,532 and 1,533 through the tiles, 898 and 899 (32-35)  505 s
+=========  ======  ======================================================  ======
+
+These figures are from the final netlists and chain lists that the flow had
+left in the build folder on commit 9f58e34, with the machine under load. With
+chain 1 listed as 1,530 flops long, the check failed and reported that its
+pattern arrives after 1,529 cycles, inverted, and without the top's final
+netlist it failed and named the missing file.
+
+Coverage and mutants
+--------------------
+
+Both levels are run with ``signoff run signoff/NAME.toml --only
+coverage,mutants -j 4``. The tile is judged inside the top's bench, at
+instance ``dut.u_tile_0``, so its mutants sit in tile 0 and need subcarriers
+0 and 8 to show them.
+
+=========  =====================  ===================  ============  ========
+level      lines                  branches             mutants, all  control
+=========  =====================  ===================  ============  ========
+vaasa_det  99.8 % (1003 of 1005)  99.4 % (325 of 327)  30 of 30      20 of 20
+det_tile   100 % (408 of 408)     99.2 % (126 of 127)  30 of 30      17 of 20
+=========  =====================  ===================  ============  ========
+
+These figures are from the runs into ``build/so-cov-top`` and
+``build/so-cov-tile`` on commits 9f58e34 and 400b8a3, which have the same RTL,
+with the bench, cases and generator that this page describes. In the tile,
+one mutant of the first draw was proved equivalent and one of the control
+draw set aside by rule, and both were drawn again.
+
+The first runs, on commit 44a5e08 and before groups 2 to 5 of
+``fullscale``, caught 27 of 30 and 20 of 20 at the top, and 23 of 30 and 16
+of 20 in the tile, below the bar of 26. The table gives their survivors and
+what catches them now. All are caught in ``+test=fullscale``.
+
+=====  =====================================================  ==============================================
+level  mutant                                                 caught by
+=====  =====================================================  ==============================================
+top    c of slot B in tile 3, bit 13 stuck at 0               group 2, c above 8,192 on the Onsager rows
+top    modulation of layer 14 in bank 0, bit 29 stuck at 1    group 2, QPSK layer 14 at full scale
+top    clock gate of gain entry 11 in bank 0 always open      group 2, entry 11 read while the bus holds
+                                                              another table's entry 31
+tile   gain entry 31 of bank 1 loaded in every cycle          group 3, entry 31 read after group 4's write
+tile   gain index from τ in 16 to 31, bit 3 inverted          group 3, τ of 28 on subcarrier 8
+tile   gain entry 4 of bank 1 loaded in every cycle           group 5, entry 4 in iteration 1
+tile   gain entry 27 of bank 1 written with every field       group 3, entry 27 differs from entry 31
+tile   bank select of gain entry 11 in bank 1 stuck at 1      group 3, entry 11 read after group 4's write
+tile   bit 4 of c·r_prev (low byte, I) stuck at 0             group 2, rounding tie of row 13
+tile   ramp at −768, bit 6 of its clip test stuck at 0        group 2, v = −32,704 on layer 12
+=====  =====================================================  ==============================================
+
+Three control mutants of the tile still survive, and no input can show
+them at L = 4:
+
+* The residual unit's ``word_valid`` inverted. It moves the loads of the
+  Onsager stages by one cycle, but rows end four slices apart at L = 4, so
+  the base sum is still in place when the row sum meets it.
+* ``pair_write`` stuck at 1 in the write enable of register-file entry 2.
+  ``pair_address`` is 1 only in the one cycle in which layers 2 and 3 of
+  slot A are written, and then with the same data.
+* ``r_next`` stuck at 1 in the sequencer. The lane address register then
+  loads in every cycle, but an R slice and a row-0 Z slice load it anyway
+  before each use.
+
+Bit 0 of the slicer's first carry-save row stuck at 1 survived the earlier
+runs, where its proof did not finish, and was proved equivalent in the last
+one. The second row is a carry row whose bit 0 is always 0, so
+the forced bit never carries into bits 19 to 8, from which x̂ is taken.
+
+The two points that coverage misses serve L = 3 only: the clamp of the last
+entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
+``last_entry``), which no slice reaches at L = 4 because 4t + 3 is at most
+1,023, and the straddle select of the tile sequencer, since no slice holds
+two rows at L = 4. Both bars are met without excluding them.

@@ -242,7 +242,98 @@ def case_fullscale():
     obs += config_packets(random_modulation(source), (30000, 40000), table, 0xF1)
     obs += model.pack_observation(y)
     chan += model.pack_matrix(H)
+
+    H, y, modulation, table = onsager_group(Source(313))
+    obs += config_packets(modulation, (0, 56), table, 0xF2)
+    obs += model.pack_observation(y)
+    chan += model.pack_matrix(H)
+
+    # σ², τ₁ and the zero dimensions of subcarriers 0 and 8 were chosen so
+    # that tile 0 reads entries 31, 27, 23, 11 and 9 of bank 1 in group 3,
+    # entries 4 and 27 to 31 of bank 0 in group 4, and entries 2 to 5, 7, 8
+    # and 10 of bank 1 in group 5, with no τ at the 65,535 clamp. Group 3
+    # reads entries 31 and 11 after group 4's table has been written into
+    # the other bank.
+    tables = Source(15)
+    chains = [(26, 52724, (25, 7)), (15584, 5, (16, 31)), (2, 5, (8, 21))]
+    steering = [sweep_table(tables) for _ in chains]
+    source = Source(323)
+    for n, ((sigma2, tau, (dims_0, dims_8)), table) in enumerate(zip(chains, steering)):
+        zero_dims = [source.between(1, 2 * LAYERS) for _ in range(SUBCARRIERS)]
+        zero_dims[0] = dims_0
+        zero_dims[8] = dims_8
+        H, y = chain_group(source, zero_dims)
+        obs += config_packets([QPSK] * LAYERS, (sigma2, tau), table, 0xF3 + n)
+        obs += model.pack_observation(y)
+        chan += model.pack_matrix(H)
     return obs, chan
+
+
+# Groups on a diagonal channel. Only H(k, k) is set, so each real dimension
+# of z follows its own row of y, and the data can place z where it is wanted.
+
+def diagonal_channel(gains):
+    H = [[(0, 0)] * LAYERS for m in range(ANTENNAS)]
+    for k, gain in enumerate(gains):
+        H[k] = list(H[k])
+        H[k][k] = (gain, 0)
+    return H
+
+
+def onsager_group(source):
+    # Layers 0 to 11 have y = 0, so their z stays on the zero threshold, one
+    # ramp on its slope, in every iteration. Under gains near 4095 that keeps
+    # c above 12,000 (3.0), and the Onsager term outweighs the rest of rows
+    # 13 and 15. Layer 12 puts z_I = -776 under a gain of 4088 in iteration
+    # 1, which leaves the ramp at -768 exactly 64 inside its lower clip
+    # (v = -32704). Layer 14 is QPSK at full scale, where a wider
+    # constellation would give another x̂. Rows 13 and 15 of subcarriers 0
+    # and 8 put r of row 13 on a rounding tie in iteration 2, with z right
+    # at the edge of a slope in the iteration after.
+    H = diagonal_channel([0] * 12 + [-2048, 876, 2047, 1024])
+    y = []
+    for s in range(SUBCARRIERS):
+        column = [(0, 0)] * ANTENNAS
+        column[12] = (6208, 0)
+        column[14] = (20000, -20000) if s % 2 == 0 else (-20000, 20000)
+        if s % 8 == 0:
+            column[13] = (-630, -7000)
+            column[15] = (9000, -12000)
+        else:
+            column[13] = (source.between(-20000, 20000), source.between(-20000, 20000))
+            column[15] = (source.between(-20000, 20000), source.between(-20000, 20000))
+        y.append(column)
+    table = [4095 - 7 * index for index in range(model.GAIN_ENTRIES)]
+    table[11] = 4088
+    return H, y, [QAM256] * 12 + [QAM256, QAM16, QPSK, QAM64], table
+
+
+def sweep_table(source):
+    # A third of the entries are small, so that τ can fall as well as rise.
+    return [source.between(17, 300) if source.below(3) == 0 else source.between(17, 4095)
+            for _ in range(model.GAIN_ENTRIES)]
+
+
+def chain_group(source, zero_dims):
+    # Every layer is QPSK on H(k, k) = 2047. A real dimension with y = 0 sits
+    # on the zero threshold with x̂ = 0, and one with |y| = 20000 stays at full
+    # scale, off the slope for every gain of 17 or more. With d zero
+    # dimensions, c = rs(g·d, 3), so σ², τ₁ and d decide which gain entries
+    # the later iterations read.
+    H = diagonal_channel([2047] * LAYERS)
+    y = []
+    for s in range(SUBCARRIERS):
+        order = list(range(2 * LAYERS))
+        for i in range(len(order) - 1, 0, -1):
+            j = source.below(i + 1)
+            order[i], order[j] = order[j], order[i]
+        zero = set(order[:zero_dims[s]])
+        values = [0 if d in zero else 20000 * (2 * source.below(2) - 1) for d in range(2 * LAYERS)]
+        column = [(0, 0)] * ANTENNAS
+        for k in range(LAYERS):
+            column[k] = (values[2 * k], values[2 * k + 1])
+        y.append(column)
+    return H, y
 
 
 def case_malformed():

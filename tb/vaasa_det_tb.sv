@@ -22,6 +22,11 @@ module vaasa_det_tb;
   localparam int INTERVAL_LIMIT = 4300;
   localparam int PASS_CYCLES_AT_FOUR = 256;
   localparam int PROGRESS_LIMIT = 20000;
+  localparam int SLOT_STALL_MIN = 1000;
+  localparam int SLOT_STALL_MAX = 2500;
+  localparam int END_STALL_MIN = 4500;
+  localparam int END_STALL_MAX = 6000;
+  localparam int GROUP_GAP = 2000;
   localparam int MIN_RESET_EDGES = 3;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int ERRORS_SHOWN = 12;
@@ -486,7 +491,11 @@ module vaasa_det_tb;
 
   // back-pressure: a long stall inside slot B of even groups, where the
   // next group's configuration can reach the bank, and one across the
-  // boundary after odd groups; random stretches in between
+  // boundary after odd groups; random stretches in between. Slot B of a
+  // group is read out early in the next group, whose Z(B) pass of
+  // iteration 1 starts about 770 cycles in, so a stall of 1,000 cycles holds
+  // that pass. A stall before a group's last word must last about 4,200
+  // cycles to hold the Z(A) pass of the group after the next.
   function automatic int next_stall_target(input int group);
     if (group % 2 == 0) begin
       return GROUP_WORDS * group + SLOT_WORDS + random_range(ready_random, 0, 96);
@@ -504,7 +513,11 @@ module vaasa_det_tb;
           stall_group++;
           stall_target = stall_group < group_count ? next_stall_target(stall_group) : NEVER;
           stretch_high = 1'b0;
-          ready_stretch = random_range(ready_random, 2500, 6000);
+          if ((soft_index - 1) / GROUP_WORDS % 2 == 0) begin
+            ready_stretch = random_range(ready_random, SLOT_STALL_MIN, SLOT_STALL_MAX);
+          end else begin
+            ready_stretch = random_range(ready_random, END_STALL_MIN, END_STALL_MAX);
+          end
           $display("backpressure: soft_ready low for %0d cycles after soft word %0d (group %0d, slot %s)",
                    ready_stretch, soft_index - 1, (soft_index - 1) / GROUP_WORDS,
                    (soft_index - 1) % GROUP_WORDS < SLOT_WORDS ? "A" : "B");
@@ -732,7 +745,7 @@ module vaasa_det_tb;
     while (soft_index < GROUP_WORDS * gap_group) @(negedge core_clk);
     $display("gaps: group %0d complete at edge %0d, sources stopped at obs word %0d and chan word %0d", gap_group - 1,
              cycle, obs_next, chan_next);
-    wait_edges(5000);
+    wait_edges(GROUP_GAP);
     $display("gaps: sources resume at edge %0d", cycle);
     obs_pause_index = NEVER;
     chan_pause_index = NEVER;

@@ -1,0 +1,19 @@
+# Own tests: bench, lane builds, model, four-state reset and scan shift
+
+.PHONY: bench lanes model-check xcheck scan-shift
+
+bench:
+	tests/run_bench
+
+lanes:
+	tests/run_lanes
+
+model-check:
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
+
+xcheck:
+	tests/run_xcheck
+
+scan-shift:
+	tests/run_scan_shift
