@@ -203,17 +203,102 @@ Most of the drop is in taking the tiles' current from the mesh down to their
 M5 straps. With the M6 and M7 straps at twice the pitches in the table, the
 first placement (on a stand-in abstract with the tile's M5 straps) read 2.4%
 on VDD and 2.7% on VSS. At the pitches in the table, with the tile's own
-abstract, it read:
+abstract, the placed and the routed top read:
 
-====  ==========  ===============  ===============================
-rail  worst drop  share of 0.70 V  where
-====  ==========  ===============  ===============================
-VDD   9.5 mV      1.35%            north row, u_tile_3
-VSS   13.1 mV     1.87%            south row, u_tile_4 (south-west)
-====  ==========  ===============  ===============================
+===============================  ============  ============
+tile power, layout               VDD           VSS
+===============================  ============  ============
+120 mW estimate, placed          9.5 mV 1.35%  13.1 mV 1.87%
+120 mW estimate, routed          9.7 mV 1.38%  13.1 mV 1.87%
+14.48 mW measured, placed        5.1 mV 0.73%  4.4 mV 0.63%
+14.48 mW measured, routed        8.9 mV 1.27%  10.2 mV 1.46%
+===============================  ============  ============
+
+The measured figure is the tile's workload power from its own sign-off run.
+The routed top reads more than the placed one because of its hold, repair
+and clock buffers, at the default activity.
 
 Each rail is worst in the row that lies farther from its bumps. The VDD bump
 rows run from y = 12.5 to 212.5, which leaves the north row's top edge 29 um
 beyond the last one, and the VSS rows run from 37.5 to 237.5, which leaves
 the south row's bottom edge 32.5 um before the first. The south-west tile is
 also west of the first VSS bump column.
+
+Scan
+----
+
+The top's own flops are made scan flops after the floorplan and stitched by
+place after global placement into chains 32 to 35, from ``scan_in[35:32]``
+on the west edge to ``scan_out[35:32]`` on the east edge. The flops are cut
+by height into four bands of equal count (to within one), and each band is
+walked west to east in columns 10 um wide, up one column and down the next.
+The chains of 3,595 flops came out 898, 899, 899 and 899 long.
+
+The tiles' 32 chains pass through the two-stage scan pipelines
+(``u_scan_in_pipe``, ``u_scan_out_pipe``), whose 128 flops stay plain flops
+and are in no chain of the top. Both stages of the reset synchronizer
+(``u_reset.u_sync``) also stay plain, so no chain can end on its first
+stage. The other reset flops are clocked through the reset pipeline's clock
+gate, which scan_en opens, and are stitched like any other flop.
+
+The RTL leaves ``scan_in[35:32]`` open and ties ``scan_out[35:32]`` low. The
+stitch gives each of these inputs a port buffer and takes the tie away. The
+scan enable reaches every SE pin through the buffer tree that placement
+repair builds. Its port buffer is added by hand, because scan_en is under
+case analysis in the functional constraints and the port buffering leaves
+such inputs out. Every port buffer is kept out of repair. Without that,
+repair took soft_ready's buffer away and hung a clock gate's test enable
+straight on scan_en, and sign-off's electrical check failed on both ports. The floorplan check traces each chain from its input to its
+output through the SI pins and fails on a flop in no chain or two, on an
+excluded flop that became a scan flop, and on chain lengths more than one
+apart.
+
+Clock tree
+----------
+
+The tree is built on M4 to M7 with BUFx8, BUFx12f and BUFx16f cells, a
+BUFx16f root and a skew bound of 60 ps, and clock wires are estimated on M5.
+The tile's Liberty gives its clock pin an insertion delay (187 to 216 ps at
+the slow corner on the routed tile), and the tree builder balances the
+tiles' clock pins against the top's registers by it.
+
+The SRAM clock pins are taken off the clock before the tree is built,
+because the tree builder would put them on a macro tree of their own. Once
+the tree stands, each SRAM gets a BUFx4 beside its clock pins, fed from the
+net that drives the leaf buffer of its nearest register on the free clock
+(no clock gate between). The SRAM is then clocked about as early as that
+register, and the 50 ps of hold at every SRAM input is met by hold buffers.
+Hanging the SRAM straight on a leaf net clocked it up to 100 ps after its
+source registers and doubled the hold buffers.
+
+After the tree the constraints are read again with ``::clock_tree_built``
+set, so that the port budgets count from the mean clock arrival. Setup is
+repaired in the functional mode at both corners. Hold is repaired in the
+functional mode and then in the shift mode, where scan_en is free and the
+paths into the SE pins are timed.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M4 to M7, and over the tiles the
+abstract leaves only M6 and M7. The global router runs with 30% of every
+layer's capacity held back and must end without overflow. The two-port
+SRAMs have a pin on every third M4 track of their pin edge. Left to itself
+the router climbed from each pin onto the single M5 track over the pin
+column, where neighbouring pins shorted (1,469 violations on the first
+route). An M5 blockage 0.8 um deep over the pin edge of each two-port SRAM
+makes every pin leave on M4 instead, and the route then closed with no
+violation. The blockage stops short of the SRAM grid's first M5 strap.
+
+Fill and decap cells of both flavours fill the rows after routing. The GDS
+merges the kit's cells and the tile's own GDS. The kit has no layout for
+its SRAMs, so they remain empty cells in the GDS.
+
+Power sources for sign-off
+--------------------------
+
+The IR run writes the feed points under the bumps, four points along each of
+a rail's M9 straps under each pad, into ``signoff/vaasa_det.power.toml`` as
+the ``[power]`` sources of sign-off. ``make power-sources-vaasa_det``
+writes the file again. The points follow from the bump pitch and the mesh
+settings, so the file changes only with them.

@@ -284,6 +284,8 @@ set placed_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
+  # Fill and decap cells of a routed layout take no part in utilization.
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   if {![$inst isPlaced]} {
     fail "[$inst getName] is not placed"
     continue
@@ -391,7 +393,24 @@ for {set layer_level 1} {$layer_level <= [level $tile_signal_layer]} {incr layer
 }
 
 # Routed signal wires, read from the DEF's NETS section
-set tile_boxes [lmap tile [dict values $tiles] {corners [$tile getBBox]}]
+# A wire may enter a tile as far as its pins reach in from the tile's edge.
+set pin_depth 0
+set tile_master_object [[ord::get_db] findMaster $tile_master]
+foreach mterm [$tile_master_object getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    foreach pin_box [$mpin getGeometry] {
+      set depth [expr {min([$pin_box yMax], [$tile_master_object getHeight] - [$pin_box yMin])}]
+      set pin_depth [expr {max($pin_depth, $depth)}]
+    }
+  }
+}
+set tile_boxes {}
+foreach tile [dict values $tiles] {
+  lassign [corners [$tile getBBox]] x0 y0 x1 y1
+  lappend tile_boxes [list [expr {$x0 + $pin_depth}] [expr {$y0 + $pin_depth}] \
+    [expr {$x1 - $pin_depth}] [expr {$y1 - $pin_depth}]]
+}
 set wire_faults 0
 set stream [open $def_file]
 set in_nets 0
@@ -429,6 +448,84 @@ while {[gets $stream line] >= 0 && $wire_faults < 20} {
   }
 }
 close $stream
+
+# Scan chains
+# Chains 32 to 35 hold every scan flop of the top once, within one flop of
+# each other in length, and run from scan_in to scan_out through SI and QN
+# alone. The scan pipelines and both synchronizer stages stay plain flops.
+# The next scan flop on a chain, or the scan output port, through the port
+# and hold buffers in between
+proc chain_step {net} {
+  set nets [list $net]
+  for {set hop 0} {$hop < 200 && [llength $nets]} {incr hop} {
+    set next_nets {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list flop [$iterm getInst]]
+        }
+        if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_nets $output
+          }
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          return [list port [$bterm getName]]
+        }
+      }
+    }
+    set nets $next_nets
+  }
+  return {}
+}
+
+set chain_lengths {}
+set seen {}
+for {set chain $scan_first_chain} {$chain < $scan_first_chain + $scan_chains} {incr chain} {
+  set bterm [$block findBTerm "$scan_in_port\[$chain\]"]
+  set step [chain_step [$bterm getNet]]
+  set length 0
+  while {[lindex $step 0] eq "flop"} {
+    set flop [lindex $step 1]
+    if {[dict exists $seen [$flop getName]]} {
+      fail "[$flop getName] is in two chains"
+      break
+    }
+    dict set seen [$flop getName] $chain
+    incr length
+    set step [chain_step [[$flop findITerm QN] getNet]]
+  }
+  if {$step ne [list port "$scan_out_port\[$chain\]"]} {
+    fail "chain $chain from $scan_in_port\[$chain\] ends at [expr {$step eq {} ? {nothing} : $step}]"
+  }
+  lappend chain_lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+    if {![dict exists $seen $name]} {
+      fail "scan flop $name is in no chain"
+    }
+  }
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name] && [string match SDFH* $master]} {
+      fail "$name is a scan flop, but must stay a plain flop"
+    }
+  }
+}
+if {[llength $chain_lengths]} {
+  puts [format "chains: %d scan flops, lengths %s" $scan_flops [join $chain_lengths " "]]
+  if {[tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > 1} {
+    fail "chain lengths $chain_lengths differ by more than one"
+  }
+}
 
 if {$failures} {
   puts "check_floorplan_top: $failures failures in $def_file"

@@ -49,12 +49,49 @@ set bump_pitch 50.0
 set bump_pad 16.0
 set mesh_straps_per_bump 7
 
+# Scan
+# The top's own flops form chains 32 to 35. The scan pipelines stay plain
+# flops, because the tiles' chains already run through them, and so do both
+# synchronizer stages, so that no chain ends on the first one.
+set scan_chains 4
+set scan_first_chain 32
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_exclude {u_scan_in_pipe.* u_scan_out_pipe.* u_reset.u_sync.*}
+
 # Placement
 set place_density 0.45
 set max_utilization_pct 60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 
+# Clock tree
+# Clock wires are estimated on M5 rather than at the platform's 51 ohm/um.
+# The SRAM clock pins join the register tree through a buffer each once it
+# is built, so they are not balanced as a macro tree of their own. Hold
+# repair pads every SRAM and port input, about 10,700 buffers, which is over
+# its default limit of 20% of the cells.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set sram_clock_pins {clk rclk wclk}
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set hold_margin 5
+set hold_buffer_percent 40
+
+# Routing
+set global_route_adjustment 0.3
+set pin_dense_masters {fakeregfile_128x64}
+set pin_edge_blockage 0.8
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
+
 # IR analysis
 set supply_volts 0.70
 set tile_power_report build/signoff/det_tile/report.json
+set power_toml signoff/vaasa_det.power.toml

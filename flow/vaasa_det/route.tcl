@@ -1,0 +1,25 @@
+# vaasa_det detailed route
+source flow/scripts/load.tcl
+source flow/vaasa_det/views.tcl
+read_corner_views
+read_db $build_dir/groute.odb
+set ::clock_tree_built 1
+read_constraints
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+read_guides $build_dir/groute.guide
+
+detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
+set stream [open $build_dir/route_drc_check.rpt]
+set violations [regexp -all -line {^violation type} [read $stream]]
+close $stream
+set opens [check_wiring]
+
+save_stage route
+
+set report [open $build_dir/route.rpt w]
+puts $report "router violations $violations, wiring faults $opens"
+close $report
+if {$violations != 0 || $opens != 0} {
+  error "route: $violations router violations and $opens wiring faults, see $build_dir/route_drc_check.rpt"
+}
