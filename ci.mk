@@ -42,3 +42,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Release sign-off: both levels rebuilt to GDS, the sign-off command on each,
+# then the project's own scripts. Outside CI, about two hours.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-det_tile views-det_tile gds-vaasa_det
+	signoff run signoff/det_tile.toml -j $(THREADS)
+	signoff run signoff/vaasa_det.toml -j $(THREADS)
+	$(MAKE) flat-timing scan-shift xcheck check-det_tile check-vaasa_det
+	scripts/slvt_share $(TILE)/final.def
+	scripts/slvt_share $(TOP)/final.def
