@@ -2,12 +2,20 @@ Runs
 ====
 
 Each row is a run that decided something. Slacks are at the slow corner in
-mode func. Placement figures use ideal clocks. The records beside this file
-give the paths and the causes.
+mode func unless the row says otherwise. Placement figures use ideal clocks.
+The records beside this file give the paths and the causes, and
+``signoff/`` keeps short excerpts of the sign-off reports.
 
-=======  ========  ===========  ==========  =========  ========  ========  =====  ==============  ==========================
-commit   level     stage        WNS (ps)    TNS (ps)   hold      overflow  DRC    area (µm²)      record
-=======  ========  ===========  ==========  =========  ========  ========  =====  ==============  ==========================
-44a5e08  det_tile  placement    +55.6       0          n/a       0         n/a    5,053 cells     ``sizing.rst``
-44a5e08  vaasa_det placement    +75.7       0          +0.5 ps   n/a       n/a    top logic only  ``sizing.rst``
-=======  ========  ===========  ==========  =========  ========  ========  =====  ==============  ==========================
+=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
+commit   level      stage                    WNS (ps)  TNS     hold      overflow  DRC    cell area     record
+=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
+44a5e08  det_tile   placement                +55.6     0       n/a       0         n/a    5,053 µm²     ``sizing.rst``
+44a5e08  vaasa_det  placement                +75.7     0       +0.5 ps   n/a       n/a    top only      ``sizing.rst``
+44a5e08  det_tile   detailed route           +24.2     0       +6.8 ps   0         0      5,406 µm²     ``det_tile.rst``
+44a5e08  det_tile   whole sign-off, 3 fail   pass      0       pass      0         0      n/a           ``det_tile.rst``
+9f58e34  det_tile   sign-off rerun (22       +27.7     0       +6.9 ps   0         0      5,373 µm²     ``det_tile.rst``
+                    checks)
+9f58e34  vaasa_det  routed, layout D         −0.8      n/a     +5.8 ps   0         0      3,423 µm²     ``vaasa_det.rst``
+9f58e34  vaasa_det  whole sign-off           +1.7      0       +6.0 ps   0         0      3,423 µm²     ``vaasa_det.rst``
+9f58e34  both       flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
+=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
