@@ -1,0 +1,39 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 9f58e34. From here an RTL change needs a reason
+from a report, a review or a failing test, written in its commit.
+
+At freeze the testbench passed all ten runs on the RTL and on both levels'
+synthesized and final netlists, coverage and mutants passed at both levels,
+and both levels were routed with no router violation.
+
+Frozen latencies
+----------------
+
+======================  =========  ====================================================
+path                    cycles     from, to
+======================  =========  ====================================================
+register-file read      1          address register to lane operand register
+H broadcast             4          H macro address register (edge 0) to every tile's
+                                   lane operand register (edge 4), with the residual
+                                   macros' read data on the same count
+======================  =========  ====================================================
+
+Both are checked by assertions in the RTL (``tile_lane``,
+``tile_register_file`` and ``vaasa_hbcast``), which every bench run
+evaluates.
+
+Outlines
+--------
+
+==========  ====================  ====================  ==============================
+level       die (µm)              core (µm)             utilization
+==========  ====================  ====================  ==============================
+det_tile    112.32 × 79.92        110.16 × 77.76        63.1% after routing
+vaasa_det   495.28 × 246.84       493.07 × 244.62       tiles and macros in two rows
+                                                        and the spine, 12 µm channels
+==========  ====================  ====================  ==============================
+
+The tile's figures are from the sign-off rerun ``so-tile-rerun`` on commit
+9f58e34, and the top's from ``make check-vaasa_det`` on the same commit.
