@@ -165,5 +165,6 @@ cells: $$(CELL_REPORTS)
 
 include flow/vaasa_det/vaasa_det.mk
 include flow/lanes.mk
+include flow/handoff.mk
 include tests/tests.mk
 include ci.mk
