@@ -4,8 +4,7 @@ det_tile from placement to a routed layout
 These runs took the tile from its placed database through the clock tree,
 global and detailed routing, fill, GDS and the routed views, and then through
 the whole sign-off. They ran on commit 44a5e08 (the flow) and 9f58e34 (the
-last sign-off) with the new stage scripts in the working tree, which the
-integrator commits. Each stage is a make target (``cts-det_tile``,
+last sign-off) with the stage scripts that commit 400b8a3 added. Each stage is a make target (``cts-det_tile``,
 ``route-det_tile``, ``final-det_tile``, ``gds-det_tile``, ``views-det_tile``,
 ``equiv-det_tile``) and took under half a minute on four threads. The whole
 chain from synthesis to GDS, views and the equivalence proof takes about four
