@@ -1,0 +1,14 @@
+name,figure,value
+det_tile,bench_group_cycles,4128
+det_tile,cell_area_um2,5372.74
+det_tile,core_area_um2,8566.04
+det_tile,die_area_um2,8976.61
+det_tile,excepted_endpoints,0
+det_tile,exceptions,1
+det_tile,hold_slack_ns,0.006867
+det_tile,period_ns,0.709
+det_tile,power_mw,14.4884
+det_tile,setup_slack_ns,0.027731
+det_tile,synth_cells,28599
+det_tile,timed_endpoints,31239
+det_tile,wire_length_um,149413
