@@ -2,11 +2,15 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci signoff-function-det_tile signoff-function-vaasa_det \
+.PHONY: ci signoff-function signoff-function-det_tile signoff-function-vaasa_det \
 	early-det_tile early-vaasa_det flow-ci gate-det_tile gate-vaasa_det
 
 signoff-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-$*
+
+# Both levels side by side, four threads each, to keep CI near half an hour
+signoff-function:
+	$(MAKE) -j 2 signoff-function-vaasa_det signoff-function-det_tile
 
 flow-ci: gds-det_tile views-det_tile check-det_tile gds-vaasa_det check-vaasa_det ir-vaasa_det
 
@@ -24,7 +28,7 @@ early-det_tile: $(TILE)/placed.odb
 early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
-CI_STEPS := model-check lanes xcheck signoff-function-vaasa_det signoff-function-det_tile \
+CI_STEPS := model-check lanes xcheck signoff-function \
 	flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
 	early-det_tile early-vaasa_det scan-shift
 
