@@ -18,5 +18,6 @@ commit   level      stage                    WNS (ps)  TNS     hold      overflo
 9ef083e  det_tile   whole sign-off: PASS     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
 9f58e34  vaasa_det  routed, layout D         −0.8      n/a     +5.8 ps   0         0      3,423 µm²     ``vaasa_det.rst``
 9f58e34  vaasa_det  whole sign-off           +1.7      0       +6.0 ps   0         0      3,423 µm²     ``vaasa_det.rst``
+3717134  vaasa_det  whole sign-off, record   +1.7      0       +6.0 ps   0         0      3,423 µm²     ``signoff/vaasa_det.txt``
 9f58e34  both       flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================

@@ -12,11 +12,14 @@ instances of one logic-only tile, `det_tile`, under the top level
 The picture shows the routed top level: the north row of tiles, the spine
 with the residual, observation and H macros, and the mirrored south row.
 
-**Status: not signed off.** Both levels are routed, with GDS, and the whole
-sign-off has run at each level. The open items stand in `signoff/pending`
-with their figures: the flat timing of the top with its eight tiles misses
-by 5.4 ps on one input port path, and the record of each level's figures
-comes from the first whole run that passes.
+**Status: the tile is signed off, the block is not yet.** `det_tile` gave
+SIGNOFF PASS in one whole run. The last whole run of `vaasa_det` passed 28
+checks and failed only `record`, on a pending row that the run itself made
+stale, with `levels` open because the tile's passing run was still in
+progress; `levels` alone now passes, and the next whole run of the top is
+the one that can sign it off. The flat timing of the top with its eight
+routed tiles misses by 5.4 ps on one input port path and stands in
+`signoff/pending`.
 
 The RTL is frozen at commit 9f58e34. The register-file read takes one cycle
 from the address register to the lane operand register, and the H broadcast
@@ -38,8 +41,10 @@ Runs are named by their output folder under `build/`, and the records in
 | tile cells | about 37,000 | 28,599 synthesized, 33,722 placed | 9f58e34, `so-tile-rerun` |
 | top cells | about 28,000 | 8,255 synthesized | 9f58e34, whole sign-off of vaasa_det |
 | block cells | about 325,000 | 236,817 synthesized, 297,619 placed (8 × 33,722 + 27,843) | 3717134, the final DEFs |
-| tile setup and hold slack, every mode and corner | at least 0 | +27.7 ps, +6.9 ps | 9f58e34, `so-tile-rerun` |
-| top setup and hold slack, every mode and corner | at least 0 | +1.7 ps, +6.0 ps | 9f58e34, whole sign-off of vaasa_det |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 9ef083e, whole run `build/signoff/det_tile` |
+| top sign-off | SIGNOFF PASS | 28 checks pass, record failed on a stale pending row, levels open | 3717134, whole run with --record |
+| tile setup and hold slack, every mode and corner | at least 0 | +27.7 ps, +6.9 ps | 9ef083e, whole run |
+| top setup and hold slack, every mode and corner | at least 0 | +1.7 ps, +6.0 ps | 3717134, whole run with --record |
 | flat timing, top with eight tiles | at least 0 | −5.4 ps setup, func SS (listed) | 9f58e34, `make flat-timing` |
 | tile outline and utilization | about 1.4 : 1, 64% after routing | 112.32 × 79.92 µm, core 110.16 × 77.76 µm, 63.1% | 9f58e34, `so-tile-rerun` |
 | top outline | about 2 : 1, channels at most 12 µm | 495.28 × 246.84 µm, channels 12.0 µm | 9f58e34, `make check-vaasa_det` |
