@@ -64,8 +64,10 @@ if {[file exists signoff/pending]} {
 foreach {kind option} {setup -max hold -min} {
   set slack [sta::worst_slack $option]
   puts [format "flow_gate: worst %s slack %.1f ps" $kind $slack]
-  if {$slack < 0 && ![regexp -line "^${design_name}:slack" $pending]} {
+  if {$slack < 0 && ![regexp -line "^flow-gate-${design_name}\\s" $pending]} {
     lappend failures [format "slack: %s %.1f ps, not listed in signoff/pending" $kind $slack]
+  } elseif {$slack < 0} {
+    puts [format "flow_gate: %s slack %.1f ps is an open item of signoff/pending" $kind $slack]
   }
 }
 

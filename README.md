@@ -18,8 +18,9 @@ checks and failed only `record`, on a pending row that the run itself made
 stale, with `levels` open because the tile's passing run was still in
 progress; `levels` alone now passes, and the next whole run of the top is
 the one that can sign it off. The flat timing of the top with its eight
-routed tiles misses by 5.4 ps on one input port path and stands in
-`signoff/pending`.
+routed tiles misses by 5.4 ps on one input port path, and the flow's own
+extraction of the routed top reads −0.8 ps where sign-off reads +1.7 ps.
+Both stand in `signoff/pending`.
 
 The RTL is frozen at commit 9f58e34. The register-file read takes one cycle
 from the address register to the lane operand register, and the H broadcast
