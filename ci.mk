@@ -5,8 +5,13 @@ CI_DIR := build/ci
 .PHONY: ci signoff-function signoff-function-det_tile signoff-function-vaasa_det \
 	early-det_tile early-vaasa_det flow-ci gate-det_tile gate-vaasa_det
 
-signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_DIR)/function-$*
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+
+signoff-function-det_tile:
+	signoff run signoff/det_tile.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-det_tile
+
+signoff-function-vaasa_det:
+	signoff run signoff/vaasa_det.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-vaasa_det
 
 # Both levels side by side, four threads each, to keep CI near half an hour
 signoff-function:
