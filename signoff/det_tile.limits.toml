@@ -25,3 +25,7 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "bench_group_cycles"       # FIGURE group_cycles: steady interval between group completions
 max = 4300
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen with the RTL: 112.32 x 79.92 um, 64% after routing
+max = 8977

@@ -66,3 +66,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_group_cycles"       # FIGURE group_cycles: steady interval between group completions
 max = 4300
+
+[[goal]]
+figure = "die_area_um2"             # outline frozen with the RTL: 495.28 x 246.84 um, two rows of four tiles and the spine
+max = 122255
