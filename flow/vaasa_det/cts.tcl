@@ -35,12 +35,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew
 
 # SRAM clock pins on the register tree
-# Each SRAM gets a buffer of its own, fed from the net that drives the leaf
-# buffer of its nearest register, so it is clocked about as early as that
-# register. Straight on the leaf net, its load and wire clocked it up to
-# 100 ps late, and its 50 ps of hold at every input doubled the hold
-# buffers. Only registers whose clock comes through tree buffers alone, with
-# no clock gate, qualify, because the SRAMs run on the free clock.
+# Every SRAM input has 50 ps of hold, so each SRAM is clocked early: from
+# the tree net whose arrival lies about sram_clock_lead ahead of the
+# registers that feed its inputs. That also gives its read path the same
+# time, and its input setup has several hundred ps to spare. Only nets
+# driven through tree buffers alone, with no clock gate, qualify, because
+# the SRAMs run on the free clock. Arrivals are the slow corner's, late.
 proc ungated {net} {
   global clock_root
   while {$net ne $clock_root} {
@@ -58,24 +58,45 @@ proc ungated {net} {
   return 1
 }
 
+estimate_parasitics -placement
 set clock_root [[$block findBTerm core_clk] getNet]
-set registers {}
-set leaf_state {}
+set taps {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![regexp {^(SDFH|DFFHQN)} [$master getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} continue
-  if {![dict exists $leaf_state $net]} {
-    dict set leaf_state $net [ungated $net]
-  }
-  if {![dict get $leaf_state $net]} continue
+  if {![regexp {^clkbuf} [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || ![ungated $net]} continue
   set box [$inst getBBox]
-  lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] $net]
+  set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+  lappend taps [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $net $arrival]
 }
-if {![llength $registers]} {
-  error "cts: no register on the free clock tree"
+if {![llength $taps]} {
+  error "cts: no tree buffer on the free clock"
+}
+
+# The SRAM's buffer stands next to the tap's driver and drives the wire to
+# the SRAM. A tap is picked from an estimate, and picked again from the
+# measured arrival where that misses the target by more than
+# sram_clock_tolerance.
+proc pick_tap {x y target} {
+  global taps sram_tap_reach sram_buffer_delay sram_wire_delay
+  set best ""
+  set best_score inf
+  foreach tap $taps {
+    lassign $tap tx ty net arrival
+    set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+    if {$distance > $sram_tap_reach} continue
+    set estimate [expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}]
+    set score [expr {abs($estimate - $target)}]
+    if {$score < $best_score} {
+      set best_score $score
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within $sram_tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+  }
+  return $best
 }
 
 # Both clock pins of a two-port SRAM share one buffer.
@@ -83,33 +104,64 @@ set sram_loads {}
 foreach iterm $sram_clocks {
   dict lappend sram_loads [$iterm getInst] $iterm
 }
+set sram_taps {}
 dict for {inst iterms} $sram_loads {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance inf
-  foreach register $registers {
-    lassign $register rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
-    }
+  set launch inf
+  foreach pin [get_fanin -to [get_pins [$inst getName]/*_in*] -flat -startpoints_only] {
+    if {[get_property $pin is_port]} continue
+    set launch [expr {min($launch, [get_property $pin arrival_max_rise])}]
   }
-  foreach load [$best getITerms] {
-    if {[$load isOutputSignal]} {
-      set best [[[$load getInst] findITerm A] getNet]
-    }
+  if {$launch == inf} {
+    error "cts: no register feeds [$inst getName]"
   }
+  set target [expr {$launch - $sram_clock_lead}]
+  set tap [pick_tap $x $y $target]
+  lassign $tap tx ty net
   set pins {}
   foreach iterm $iterms {
-    $iterm connect $best
+    $iterm connect $net
     lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   }
   set name [regsub -all {\W} [$inst getName] _]_clk
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins $pins -buffer_name $name -net_name $name \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  puts [format "cts: %s on %s through %s, %.1f um from its register" [$inst getName] \
-    [$best getName] $name [ord::dbu_to_microns $best_distance]]
+  dict set sram_taps $inst [list $launch $target [lindex $pins 0] $name $tap]
+}
+
+proc tap_estimate {tap x y} {
+  global sram_buffer_delay sram_wire_delay
+  lassign $tap tx ty net arrival
+  set distance [ord::dbu_to_microns [expr {abs($tx - $x) + abs($ty - $y)}]]
+  expr {$arrival + $sram_buffer_delay + $sram_wire_delay * $distance}
+}
+
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {inst state} $sram_taps {
+    lassign $state launch target pin name tap
+    set iterm [lindex [dict get $sram_loads $inst] 0]
+    lassign [$iterm getAvgXY] found x y
+    set error [expr {[get_property $pin arrival_max_rise] - [tap_estimate $tap $x $y]}]
+    if {abs([get_property $pin arrival_max_rise] - $target) <= $sram_clock_tolerance} continue
+    set new [pick_tap $x $y [expr {$target - $error}]]
+    if {[lindex $new 2] eq [lindex $tap 2]} continue
+    lassign $new tx ty net
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set buffer [$driver getInst]
+      }
+    }
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    # the buffer stays at the SRAM
+    dict set sram_taps $inst [list $launch $target $pin $name $new]
+    incr moved
+  }
+  puts "cts: pass $pass moved $moved SRAM clock buffers"
+  if {!$moved} break
 }
 detailed_placement
 
@@ -119,6 +171,12 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set report [open $build_dir/cts.rpt w]
+dict for {inst state} $sram_taps {
+  lassign $state launch target pin name tap
+  puts $report [format "sram %s on %s (%.1f ps): launch %.1f ps, clock %.1f ps, lead %.1f ps (slow, late)" \
+    [$inst getName] [[lindex $tap 2] getName] [lindex $tap 3] $launch [get_property $pin arrival_max_rise] \
+    [expr {$launch - [get_property $pin arrival_max_rise]}]]
+}
 puts $report "after the tree\n[corner_slacks]"
 
 # Repair
@@ -126,8 +184,9 @@ puts $report "after the tree\n[corner_slacks]"
 # the tiles' scan_en pins need 277 ps of setup that no shift path asks for
 # at the functional period.
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_hold_in_modes
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 global_connect

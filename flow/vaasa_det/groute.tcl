@@ -47,8 +47,9 @@ puts $report "after global route\n[corner_slacks]"
 # Repair
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_hold_in_modes
+repair_timing -setup -setup_margin $setup_margin
+repair_hold_in_modes 1
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/groute.guide \
   -congestion_report_file $build_dir/groute_congestion.rpt

@@ -112,16 +112,31 @@ for {set index 0} {$index < $scan_chains} {incr index} {
   set last [expr {($index + 1) * $flop_count / $scan_chains - 1}]
 
   set keyed {}
+  set group_sum {}
+  set group_count {}
   foreach flop [lrange $by_y $first $last] {
     lassign $flop inst x y
     set column [expr {int($x / $column_width)}]
     set along [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $inst $column $along $x]
+    set group [list $column [[[$inst findITerm CLK] getNet] getName]]
+    dict incr group_count $group
+    dict set group_sum $group [expr {[dict exists $group_sum $group] ? [dict get $group_sum $group] + $along : $along}]
+    lappend keyed [list $inst $column $along $group]
   }
+
+  # Within a column the flops of one clock gate follow each other, so that
+  # few hops of a chain cross between branches of the tree, where the skew
+  # between them cost hold buffers.
   set order {}
-  foreach flop [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {
-    lappend order [lindex $flop 0]
+  foreach flop $keyed {
+    lassign $flop inst column along group
+    set centre [expr {[dict get $group_sum $group] / [dict get $group_count $group]}]
+    lappend order [list $inst $column $centre [lindex $group 1] $along]
   }
+  set order [lsort -real -index 4 $order]
+  set order [lsort -index 3 $order]
+  set order [lsort -real -index 2 $order]
+  set order [lmap flop [lsort -integer -index 1 $order] {lindex $flop 0}]
 
   set previous [port_net $block $scan_in_port\[$chain\]]
   foreach inst $order {

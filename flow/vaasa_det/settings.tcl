@@ -69,15 +69,27 @@ set clock_routing_layers M4-M7
 # Clock tree
 # Clock wires are estimated on M5 rather than at the platform's 51 ohm/um.
 # The SRAM clock pins join the register tree through a buffer each once it
-# is built, so they are not balanced as a macro tree of their own. Hold
-# repair pads every SRAM and port input, about 10,700 buffers, which is over
-# its default limit of 20% of the cells.
+# is built, about 100 ps (slow corner) ahead of the registers that feed
+# them, so that their 50 ps of input hold needs no buffers.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
-set hold_margin 5
+set sram_clock_lead 100
+set sram_buffer_delay 25
+set sram_wire_delay 0.8
+set sram_tap_reach 150
+set sram_clock_tolerance 15
+
+# Repair margins
+# Sign-off's extraction read hold up to 3.1 ps worse than the flow's and
+# setup up to 2.4 ps worse, and routing took up to 4 ps of hold from the
+# global routes. Flat timing moves the port reference later by the tiles'
+# registers, which took about 7 ps from the input paths. Hold repair may
+# pad up to 40% of the cells, over its default limit of 20%.
+set hold_margin 8
+set setup_margin 10
 set hold_buffer_percent 40
 
 # Routing

@@ -77,10 +77,14 @@ proc corner_slacks {} {
 # scan flops' SE pins are timed. Its setup slack is ample everywhere, so that
 # pass mends only the ends that miss hold, with no margin, to keep it off
 # the functional paths that are short of setup. The functional constraints
-# are read again at the end.
-proc repair_hold_in_modes {} {
+# are read again at the end. Once the tree's repair has padded every end to
+# the margin, later stages mend only the ends that fall short of it, because
+# the new wire estimates move thousands of ends by a picosecond or two, and
+# padding all of them again took 3,884 buffers on global routes.
+proc repair_hold_in_modes {{missed_only 0}} {
   global scan_enable hold_margin hold_buffer_percent
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set only [expr {$missed_only ? "-hold_missed_only" : ""}]
+  repair_timing -hold -hold_margin $hold_margin {*}$only -max_buffer_percent $hold_buffer_percent
   unset_case_analysis [get_ports $scan_enable]
   set ::env(SIGNOFF_MODE) shift
   read_constraints
