@@ -53,12 +53,42 @@ ci:
 	test $$failed -eq 0
 
 # Release sign-off: both levels rebuilt to GDS, the sign-off command on each,
-# then the project's own scripts. Outside CI, about two hours.
-.PHONY: signoff
-signoff:
-	$(MAKE) gds-det_tile views-det_tile gds-vaasa_det
-	signoff run signoff/det_tile.toml -j $(THREADS)
-	signoff run signoff/vaasa_det.toml -j $(THREADS)
-	$(MAKE) flat-timing scan-shift xcheck check-det_tile check-vaasa_det
+# then the project's own scripts on the routed layouts. Every step runs even
+# when an earlier one failed, each prints one line, and the target fails at
+# the end if any step did. Outside CI, about two hours.
+SIGNOFF_LOG := build/signoff-steps
+SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
+	flat-timing scan-shift xcheck floorplan-det_tile floorplan-vaasa_det slvt-det_tile slvt-vaasa_det
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+build-det_tile: gds-det_tile views-det_tile
+build-vaasa_det: gds-vaasa_det
+
+signoff-det_tile signoff-vaasa_det: signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS)
+
+# The floorplan checks judge the placed layouts, which their ranges are for.
+floorplan-det_tile: check-det_tile
+floorplan-vaasa_det: check-vaasa_det
+
+slvt-det_tile:
 	scripts/slvt_share $(TILE)/final.def
+
+slvt-vaasa_det:
 	scripts/slvt_share $(TOP)/final.def
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOG)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOG)/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); result=PASS; \
+	  else \
+	    failed=$$((failed + 1)); result=FAIL; \
+	  fi; \
+	  verdict=$$(grep -ho 'SIGNOFF [A-Z]*' $(SIGNOFF_LOG)/$$step.log | tail -1); \
+	  echo "$$result  $$step  $$(( $$(date +%s) - start )) s  $$verdict"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
