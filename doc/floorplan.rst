@@ -232,6 +232,10 @@ place after global placement into chains 32 to 35, from ``scan_in[35:32]``
 on the west edge to ``scan_out[35:32]`` on the east edge. The flops are cut
 by height into four bands of equal count (to within one), and each band is
 walked west to east in columns 10 um wide, up one column and down the next.
+Within a column the flops behind one clock gate follow each other, ordered
+by their mean height, because a hop between two branches of the tree has
+their skew to cover in hold. Walking each column by height alone took about
+1,450 hold buffers on the SI pins, and grouping by clock gate about 400.
 The chains of 3,595 flops came out 898, 899, 899 and 899 long.
 
 The tiles' 32 chains pass through the two-stage scan pipelines
@@ -258,24 +262,39 @@ Clock tree
 
 The tree is built on M4 to M7 with BUFx8, BUFx12f and BUFx16f cells, a
 BUFx16f root and a skew bound of 60 ps, and clock wires are estimated on M5.
-The tile's Liberty gives its clock pin an insertion delay (187 to 216 ps at
-the slow corner on the routed tile), and the tree builder balances the
-tiles' clock pins against the top's registers by it.
+The tile's Liberty gives its clock pin an insertion delay (149 to 221 ps at
+the slow corner on the routed tile, over the table's clock slews), and the
+tree builder balances the tiles' clock pins against the top's registers by
+it.
 
-The SRAM clock pins are taken off the clock before the tree is built,
-because the tree builder would put them on a macro tree of their own. Once
-the tree stands, each SRAM gets a BUFx4 beside its clock pins, fed from the
-net that drives the leaf buffer of its nearest register on the free clock
-(no clock gate between). The SRAM is then clocked about as early as that
-register, and the 50 ps of hold at every SRAM input is met by hold buffers.
-Hanging the SRAM straight on a leaf net clocked it up to 100 ps after its
-source registers and doubled the hold buffers.
+Every SRAM input has 50 ps of hold, and its clock-to-output time is the
+typical view's 218 ps at every corner. The SRAM clock pins are taken off
+the clock before the tree is built, because the tree builder would put them
+on a macro tree of their own. Once the tree stands, each SRAM gets a BUFx4
+beside its clock pins, fed from the tree net whose arrival lies about 100
+ps (slow corner, late) ahead of the earliest register that drives its
+inputs. The net is first picked from an estimate (the net's own arrival,
+25 ps for the buffer and 0.8 ps/um of wire) and then picked again up to
+three times from the measured arrival, until the SRAM clock lands within
+15 ps of its target. The lead covers the input hold at the fast corner
+(about 60 ps there), gives the read path the same time, and leaves the
+write path several hundred ps of setup. A larger lead would cost hold on
+the read path at the slow corner, where the SRAM's fixed clock-to-output
+time no longer covers it. Only nets behind buffers alone qualify, because
+the SRAMs run on the free clock.
+
+With the SRAM clocked about as early as its nearest register instead, the
+top needed 10,714 hold buffers, 4,660 of them at SRAM inputs. With the
+early taps it needs none there.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival. Setup is
-repaired in the functional mode at both corners. Hold is repaired in the
-functional mode and then in the shift mode, where scan_en is free and the
-paths into the SE pins are timed.
+repaired in the functional mode at both corners with 10 ps in hand. Hold
+is repaired in the functional mode with 8 ps in hand and then in the shift
+mode, where scan_en is free and the paths into the SE pins are timed, and
+setup is repaired once more without taking buffers out. After global
+routing, hold repair mends only the ends that fall short of the margin.
+The margins are derived in the run record of the top's closure.
 
 Routing
 -------
