@@ -1,6 +1,6 @@
-# Own tests: bench, lane builds, model, four-state reset and scan shift
+# Own tests: bench, lane builds, model, four-state reset, scan shift and RTL equivalence
 
-.PHONY: bench lanes model-check xcheck scan-shift
+.PHONY: bench lanes model-check xcheck scan-shift rtl-equiv
 
 bench:
 	tests/run_bench
@@ -17,3 +17,6 @@ xcheck:
 
 scan-shift:
 	tests/run_scan_shift
+
+rtl-equiv:
+	tests/run_rtl_equiv

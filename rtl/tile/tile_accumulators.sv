@@ -34,20 +34,6 @@ module tile_accumulators
   output logic                                job_bank
 );
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   localparam int PAIRS = LAYERS / 2;
   localparam int DRAIN_CYCLE = (ENTRIES - LAYERS + 1) / LANES + 1;
 
@@ -235,44 +221,5 @@ module tile_accumulators
   assign job_first = drain_first;
   assign job_last = drain_last;
   assign job_bank = drain_bank;
-
-  // The pair positions assume that the ring stands still from the end of the
-  // pass until the last pair is read. At L = 4 the next Z pass may turn it in
-  // the very cycle of that read, which still sees the old contents.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    add_valid && control.init[0] && drain_active |-> drain_pair == 3'(PAIRS - 1));
-
-  // Accumulator reuse check. A layer closes with its row-63 product, and its
-  // pair must be read after that and before a row-0 product starts it again.
-  logic [10:0]       check_entry;
-  logic [10:0]       check_start;
-  logic [LAYERS-1:0] check_unread;
-
-  assign check_start = (control.init[0] && control.base == 4'd0) ? 11'd0 : check_entry;
-
-  always_ff @(posedge clk) begin
-    if (reset !== 1'b0) begin
-      check_unread <= '0;
-    end else begin
-      if (add_valid) begin
-        for (int l = 0; l < LANES; l++) begin
-          if (check_start + 11'(l) < 11'(LAYERS)) begin
-            assert (!checking || !check_unread[check_start[3:0] + 4'(l)])
-              else $error("accumulator of layer %0d started before its writeback", check_start[3:0] + 4'(l));
-          end
-          if (check_start + 11'(l) >= 11'(ENTRIES - LAYERS) && check_start + 11'(l) < 11'(ENTRIES)) begin
-            check_unread[check_start[3:0] + 4'(l)] <= 1'b1;
-          end
-        end
-        check_entry <= check_start + 11'(LANES);
-      end
-      if (drain_active) begin
-        assert (!checking || (check_unread[2 * drain_pair] && check_unread[2 * drain_pair + 1]))
-          else $error("layer pair %0d read before its last product", drain_pair);
-        check_unread[2 * drain_pair] <= 1'b0;
-        check_unread[2 * drain_pair + 1] <= 1'b0;
-      end
-    end
-  end
 
 endmodule

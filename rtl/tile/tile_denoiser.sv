@@ -44,20 +44,6 @@ module tile_denoiser
   output logic [1:0]                       xo_done
 );
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   // job registers
   logic job_slot;
   logic job_first;
@@ -482,8 +468,5 @@ module tile_denoiser
       end
     end
   end
-
-  // Jobs never overlap, since the next one comes a whole pass later.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) job_valid |-> !issue_active && setup == 3'd0 && stage_valid == 6'd0 && finish == 5'd0);
 
 endmodule

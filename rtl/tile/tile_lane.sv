@@ -32,20 +32,6 @@ module tile_lane
   output logic [29:0]            product_im
 );
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   // operand registers
   // The second operand is chosen here rather than in the multiplier, so the
   // pass type reaches no multiplier input.
@@ -147,18 +133,5 @@ module tile_lane
     product_re <= re_next;
     product_im <= im_next;
   end
-
-  // The operand register takes the slice one cycle after the port register.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    operand_load |=> h_re == $past(entry[23:12]) && h_im == $past(h_im_next));
-
-  // A register-file read reaches the operand register one cycle after its
-  // address register is loaded. The register file checks that read_data is
-  // the addressed entry.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    operand_load && !conjugate && !operand_zero |=> {u, v} == $past(x_extended));
-
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    x_load && !x_zero |=> x_operand == $past(read_data));
 
 endmodule

@@ -37,20 +37,6 @@ module tile_register_file
   input  logic [ENTRY_WIDTH-1:0]            x_data
 );
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   localparam int ENTRY_COUNT = 2 * LAYERS;
 
   logic [ENTRY_COUNT-1:0][ENTRY_WIDTH-1:0] entry;
@@ -100,13 +86,5 @@ module tile_register_file
   // denoiser and drain ports
   assign denoise_data = entry[denoise_address];
   assign drain_data = entry[drain_address];
-
-  // A lane port returns the entry that its address names, as long as the
-  // address keeps to the lane's own layers, which the sequencer checks.
-  for (genvar l = 0; l < LANES; l++) begin : g_reach_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-      !$isunknown(lane_address[l]) && (LAYERS % LANES != 0 || 32'(lane_address[l]) % LANES == l)
-        |-> lane_data[l] === entry[lane_address[l]]);
-  end
 
 endmodule

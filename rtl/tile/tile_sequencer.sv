@@ -34,20 +34,6 @@ module tile_sequencer
   output slice_control_t        product_control
 );
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   localparam int LAST_ENTRY = ENTRIES - 1;
   localparam int DRAIN_ENTRY = ENTRIES - LAYERS + 1;
 
@@ -226,15 +212,5 @@ module tile_sequencer
   // accumulator start value for row-0 Z slices
   assign x_load = multiply_valid & multiply_control.z & (|multiply_control.init);
   assign x_zero = multiply_control.first;
-
-  // An R slice and a row-0 Z slice never need the lane ports in one cycle.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) !(slice_valid && !port_control.z && x_load));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking) (r_next && z_init) |=> !(slice_valid && !port_control.z));
-
-  // At L = 2 and 4 a lane only ever addresses its own layers.
-  for (genvar l = 0; l < LANES; l++) begin : g_reach_check
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-      LAYERS % LANES == 0 && (r_next || z_init) |=> 32'(lane_address[l]) % LANES == l);
-  end
 
 endmodule

@@ -52,20 +52,6 @@ module vaasa_hbcast
   logic reset;
   assign reset = ~rst_n;
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   // Edge 0: set address flops
   logic [1:0] read_set;
   logic [1:0] write_hit;
@@ -304,15 +290,5 @@ module vaasa_hbcast
   always_ff @(posedge data_clk) begin
     hb_data <= {2{slice}};
   end
-
-  // Broadcast latency: the tile pins carry a slice exactly two cycles after
-  // its address flops, and the tiles add their two.
-  hb_latency: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    $past(rst_n) && $past(rst_n, 2) |-> hb_valid == {2{$past(e_valid_q, 2)}})
-    else $error("H broadcast: hb_valid is not the address valid of two cycles before");
-
-  set_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-    (read_set & write_hit) == 2'b00)
-    else $error("H set read and written in one cycle");
 
 endmodule

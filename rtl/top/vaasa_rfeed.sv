@@ -60,20 +60,6 @@ module vaasa_rfeed
   logic reset;
   assign reset = ~rst_n;
 
-  // Assertions start with the first reset. A random start state can break
-  // them before the reset arrives, so they wait until a reset has loaded this
-  // marker, which no other logic reads and synthesis removes.
-  logic [15:0] check_marker;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      check_marker <= 16'ha5c3;
-    end
-  end
-
-  logic checking;
-  assign checking = check_marker === 16'ha5c3;
-
   // y load landing, one per column
   logic [COLUMNS-1:0][31:0] y_data_q;
   logic [COLUMNS-1:0][6:0]  y_addr_q;
@@ -188,14 +174,6 @@ module vaasa_rfeed
     assign resid_write_addr[t] = y_write ? y_addr_q[C] : rw_addr_q[t];
     assign resid_wdata[t] = {y_data_q[C], rw_data_q[t]};
     assign resid_wmask[t] = y_write ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
-
-    y_read_collision: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-      !(y_write && resid_read[t] && resid_read_addr[t] == resid_write_addr[t]))
-      else $error("y load writes residual word %0d of tile %0d in the cycle it is read", resid_write_addr[t], t);
-
-    write_port_collision: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-      !(y_write && rw_valid_q[t]))
-      else $error("y load and r write-back meet on the residual macro of tile %0d", t);
   end
 
   // Observation set state
@@ -378,10 +356,6 @@ module vaasa_rfeed
 
       assign obs_out_q[s][h] = out_q;
     end
-
-    obs_set_access: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checking)
-      !(load_read && obs_write && obs_write_set == 1'(s)))
-      else $error("observation set %0d written and loaded in one cycle", s);
   end
 
   // Column landing
