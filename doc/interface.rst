@@ -214,6 +214,36 @@ write-back and port 2 the denoiser's x̂.
 Residual word {slot, m} of tile t holds y(m) in bits 63:32 and r(m) in bits
 31:0, both {I, Q}, for subcarrier 8·slot + t.
 
+Tile register loads
+-------------------
+
+Each register bank of the tile has its own clock gate, and the gate opens
+only in the cycles that the bank's load condition names, also where a load
+more or less would leave every output the same. The table gives these
+conditions for the banks below. A slice is at the port stage in the cycle in
+which it sits in the tile's pin registers, and at the operand stage one
+cycle later.
+
+===============================  ==========================================================
+register bank                    gate open in a cycle with
+===============================  ==========================================================
+lane address register            an R pass command at the pin registers, or a slice of an
+                                 R pass there with no command beside it, or a Z slice that
+                                 holds row-0 entries at the operand stage
+register-file entry {slot, k}    a z write of the entry's layer pair on ports 0 and 1
+                                 (pair address {slot, k div 2}), or an x̂ write of the
+                                 entry on port 2
+residual word                    an R slice at the port stage in which a row ends
+c·r_prev products                the residual word taken one cycle before
+o = rs(c·r_prev, 4, 32)          the residual word taken two cycles before
+y·2⁸ + 2⁷ + o                    the residual word taken three cycles before
+===============================  ==========================================================
+
+So an R pass loads the lane address register in its command cycle and in
+every slice cycle, and a Z pass loads it only for the slices that hold row-0
+entries, 16/L of them (six at L = 3). A register-file entry takes no clock
+edge while no write port names it, also in the cycles after a reset.
+
 Requests that meet
 ------------------
 

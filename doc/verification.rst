@@ -142,6 +142,93 @@ macro gives no defined value, as on a read of a residual word in the cycle
 in which it is written (finding 16). In the four-state run such data would reach
 the soft words and fail the comparison.
 
+Assertions
+----------
+
+The RTL holds no assertions. They are in checker modules in ``tb/checks``,
+one file for each unit, and every file binds its checker into each instance
+of the unit with ``bind``. The files are listed in ``sim/checks.f``, which
+``tests/run_bench`` (and with it ``tests/run_lanes``) and ``tests/run_xcheck``
+compile with the RTL, so every Verilator and four-state run of the testbench
+and of ``tests/xcheck_tb.sv`` evaluates them. They are not in the bench lists
+of the design files, because the sign-off command's design check fails a
+bench that binds into the design (``bench/inside``). The sign-off command's
+bench, gate-level and mutant runs therefore run without them. A checker arms
+itself at the first clock edge at which it sees its unit's reset high, and
+every assertion is off while that reset is high, so a random or unknown
+start state is never judged. Armed from time zero instead, the checkers
+failed ``job_overlap`` at time zero in Verilator runs that started from all
+ones and from random values, which pass as they are.
+
+=================================  ==============================  ==========================================================
+file                               assertions                      checked
+=================================  ==============================  ==========================================================
+``tile_lane_checks.sv``            ``operand_h_load``,             the operand and x̂ registers take their inputs one
+                                   ``operand_x_load``,             cycle later (the one-cycle register-file read)
+                                   ``x_operand_load``
+``tile_register_file_checks.sv``   ``lane_read``, ``entry_load``   a lane port returns the addressed entry, and an entry's
+                                                                   clock gate opens exactly when a write port names it
+``tile_sequencer_checks.sv``       ``lane_port_conflict``,         an R slice and a row-0 Z slice never share the lane
+                                   ``lane_port_order``,            ports, a lane addresses only its own layers, and the
+                                   ``lane_reach``,                 lane address register's gate opens exactly in the
+                                   ``address_load``                cycles of the load table
+``tile_accumulators_checks.sv``    ``ring_still``,                 the ring stands still until the last pair is read, and
+                                   ``layer_start``, ``pair_read``  a layer pair is read after its last product and before
+                                                                   the layer starts again
+``tile_residual_checks.sv``        ``word_load``,                  the residual word and the three stages of y·2⁸ + o load
+                                   ``onsager_load``, ``o_load``,   exactly in the cycles of the load table
+                                   ``base_load``
+``tile_denoiser_checks.sv``        ``job_overlap``                 denoiser jobs never overlap
+``vaasa_hbcast_checks.sv``         ``hb_latency``, ``set_access``  the tile pins carry a slice two cycles after its H
+                                                                   address, and no H set is read and written in one cycle
+``vaasa_rfeed_checks.sv``          ``y_read_collision``,           no y load write meets a read of the same residual word
+                                   ``write_port_collision``,       or an r write-back, and no observation set is written
+                                   ``obs_set_access``              and loaded in one cycle
+=================================  ==============================  ==========================================================
+
+The load table is the one under Tile register loads in the interface
+description. Each load check computes its condition in the checker from the
+unit's ports, and the sequencer's checker follows the pass type from the
+commands itself, so a fault in the enable logic cannot hide in the check.
+The checks compare the gate enable with ``===``, so an unknown enable fails
+them in the four-state runs.
+
+The assertions moved out of the RTL without a change of logic.
+``tests/run_rtl_equiv 44a8e9f`` synthesizes the RTL of that commit and of
+the working tree with the same script, and proves the working tree's RTL
+equivalent to the netlist of the commit, for the tile and for the top with
+the tile and the SRAMs as black boxes. It reported::
+
+    PASS  det_tile: the working tree's RTL is equivalent to the netlist of 44a8e9f, and the synthesized netlists are identical
+    PASS  vaasa_det: the working tree's RTL is equivalent to the netlist of 44a8e9f, and the synthesized netlists are identical
+
+On a copy with a lane that ignores the conjugate and a feeder that never
+skips a colliding y load write, it failed at the tile (not equivalent) and
+at the top (no answer).
+
+Every checker file was seen to fail the bench on a broken copy of the RTL.
+All ten Verilator runs failed on each copy, and in every run the assertion
+below fired.
+
+=================================  ==============================================  ==========================
+file                               break in the copy                               assertion
+=================================  ==============================================  ==========================
+``tile_lane_checks.sv``            H's Q part loaded without the conjugate         ``operand_h_load``
+``tile_denoiser_checks.sv``        first stage valid of the denoiser held high     ``job_overlap``
+``tile_accumulators_checks.sv``    drain stops one pair early                      ``layer_start``
+``tile_sequencer_checks.sv``       ``x_load`` without the Z pass bit               ``lane_port_conflict``
+``tile_register_file_checks.sv``   lane read mux takes the neighbouring entry      ``lane_read``
+``tile_residual_checks.sv``        ``word_valid`` inverted (mutant 91)             ``onsager_load``
+``vaasa_hbcast_checks.sv``         H set write select inverted                     ``set_access``
+``vaasa_rfeed_checks.sv``          y load started without waiting for the last     ``obs_set_access``
+                                   R pass
+=================================  ==============================================  ==========================
+
+A copy of the feeder that never skips a y load write was not caught: no run
+has a y load that meets a read of the same residual word, so
+``y_read_collision`` has nothing to judge. The RTL before the move passed
+with the same break.
+
 Running
 -------
 
@@ -155,12 +242,14 @@ target                 runs
 ``make model-check``   the model's self-checks and ``model/make_cases.py --check``
 ``make xcheck``        ``tests/run_xcheck``, the four-state reset check below
 ``make scan-shift``    ``tests/run_scan_shift``, the scan shift at both levels
+``make rtl-equiv``     ``tests/run_rtl_equiv``, the working tree's RTL against
+                       the RTL of a revision (HEAD unless named)
 =====================  ===========================================================
 
-``tests/run_bench`` builds the bench in Verilator as the sign-off command does
-and runs the list above, printing one line a run with its time and closing
-with the count of passed and failed runs. With ``--four-state`` it runs the
-same list in the four-state simulator named in ``tools/tools.mk``, where the
+``tests/run_bench`` builds the bench in Verilator as the sign-off command does,
+with the bound checkers added, and runs the list above, printing one line a
+run with its time and closing with the count of passed and failed runs. With
+``--four-state`` it runs the same list in the four-state simulator named in ``tools/tools.mk``, where the
 registers start unknown. ``--only NAME`` selects runs by part of their name,
 and ``--case-dir DIR`` reads the cases from another folder. Logs go to
 ``build/bench``.
@@ -245,18 +334,21 @@ coverage,mutants -j 4``. The tile is judged inside the top's bench, at
 instance ``dut.u_tile_0``, so its mutants sit in tile 0 and need subcarriers
 0 and 8 to show them.
 
-=========  =====================  ===================  ============  ========
-level      lines                  branches             mutants, all  control
-=========  =====================  ===================  ============  ========
-vaasa_det  99.8 % (1003 of 1005)  99.4 % (325 of 327)  30 of 30      20 of 20
-det_tile   100 % (408 of 408)     99.2 % (126 of 127)  30 of 30      17 of 20
-=========  =====================  ===================  ============  ========
+=========  ===================  ===================  ============  ========
+level      lines                branches             mutants, all  control
+=========  ===================  ===================  ============  ========
+vaasa_det  99.8 % (973 of 975)  99.3 % (304 of 306)  30 of 30      20 of 20
+det_tile   100 % (383 of 383)   99.1 % (106 of 107)  29 of 30      17 of 20
+=========  ===================  ===================  ============  ========
 
-These figures are from the runs into ``build/so-cov-top`` and
-``build/so-cov-tile`` on commits 9f58e34 and 400b8a3, which have the same RTL,
-with the bench, cases and generator that this page describes. In the tile,
-one mutant of the first draw was proved equivalent and one of the control
-draw set aside by rule, and both were drawn again.
+These figures are from runs with ``--only bench,coverage,mutants`` after the
+assertions moved into ``tb/checks``, with the RTL logic of commit 44a8e9f.
+The RTL has fewer lines and branches than before because the flops that
+armed the assertions and the accumulator reuse check left it. In the tile's
+control draw one mutant was set aside by rule and drawn again. Before the
+move, on commits 9f58e34 and 400b8a3, the same checks gave 30 of 30 and 20
+of 20 at the top, and 30 of 30 and 17 of 20 in the tile, where mutant 29 of
+the first draw had been proved equivalent and drawn again.
 
 The first runs, on commit 44a5e08 and before groups 2 to 5 of
 ``fullscale``, caught 27 of 30 and 20 of 20 at the top, and 23 of 30 and 16
@@ -279,23 +371,37 @@ tile   bit 4 of c·r_prev (low byte, I) stuck at 0             group 2, rounding
 tile   ramp at −768, bit 6 of its clip test stuck at 0        group 2, v = −32,704 on layer 12
 =====  =====================================================  ==============================================
 
-Three control mutants of the tile still survive, and no input can show
-them at L = 4:
+Three control mutants of the tile survive in the sign-off command's mutant
+check. None of them changes an output of the tile, only the cycles in which
+a register bank is clocked, and that check runs the bench without the bound
+checkers (and on a flattened copy of the tile, where they would find no unit
+to attach to). The load checks of the Assertions section catch all three in
+the project's own runs. Each mutant was applied by hand to a copy of the
+RTL, and the clean RTL passed every run below.
 
-* The residual unit's ``word_valid`` inverted. It moves the loads of the
-  Onsager stages by one cycle, but rows end four slices apart at L = 4, so
-  the base sum is still in place when the row sum meets it.
-* ``pair_write`` stuck at 1 in the write enable of register-file entry 2.
-  ``pair_address`` is 1 only in the one cycle in which layers 2 and 3 of
-  slot A are written, and then with the same data.
-* ``r_next`` stuck at 1 in the sequencer. The lane address register then
-  loads in every cycle, but an R slice and a row-0 Z slice load it anyway
-  before each use.
+=======================================  =================================================  ====================  ============================================
+mutant                                   what changes                                       caught by             runs
+=======================================  =================================================  ====================  ============================================
+91, the residual unit's ``word_valid``   the c·r_prev, o and base stages load in every      ``onsager_load``      all ten Verilator runs fail in the first
+inverted                                 cycle but the one after a residual word, so the                          cycle after reset, and so does the
+                                         base sum is only one cycle late, and rows end                            four-state reset check
+                                         four slices apart at L = 4
+95, ``pair_write`` stuck at 1 in the     entry 2's gate opens whenever ``pair_address``     ``entry_load``        all ten four-state runs and the four-state
+enable of register-file entry 2          is 1. Without a write that happens only after a                          reset check fail, since ``pair_address`` has
+                                         power-up with that value or a reset in the cycle                         no reset and leaves the enable unknown up to
+                                         in which pair 1 of slot A is in the read                                 the first z write-back. The ten Verilator
+                                         register, and nothing reads entry 2 before the                           runs pass, because they start from zeros and
+                                         next z write-back                                                        no reset meets that cycle
+96, ``r_next`` stuck at 1 in the         the lane address register loads in every cycle,    ``address_load``      all ten Verilator runs fail in the first
+sequencer                                but an R slice and a row-0 Z slice still load it                         cycle after reset, and so does the
+                                         before each use                                                          four-state reset check
+=======================================  =================================================  ====================  ============================================
 
-Bit 0 of the slicer's first carry-save row stuck at 1 survived the earlier
-runs, where its proof did not finish, and was proved equivalent in the last
-one. The second row is a carry row whose bit 0 is always 0, so
-the forced bit never carries into bits 19 to 8, from which x̂ is taken.
+Bit 0 of the slicer's first carry-save row stuck at 1 (mutant 29 of the
+tile's first draw) was proved equivalent in one sign-off run and left
+undecided in others, where it counts as a survivor. The second row is a
+carry row whose bit 0 is always 0, so the forced bit never carries into
+bits 19 to 8, from which x̂ is taken.
 
 The two points that coverage misses serve L = 3 only: the clamp of the last
 entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
