@@ -20,9 +20,9 @@ H broadcast             4          H macro address register (edge 0) to every ti
                                    macros' read data on the same count
 ======================  =========  ====================================================
 
-Both are checked by assertions in the RTL (``tile_lane``,
-``tile_register_file`` and ``vaasa_hbcast``), which every bench run
-evaluates.
+Both are checked by assertions (``tile_lane``, ``tile_register_file`` and
+``vaasa_hbcast``), which stood in the RTL at the freeze and are now bound
+checkers in ``tb/checks``, evaluated by every run of ``tests/run_bench``.
 
 Outlines
 --------
