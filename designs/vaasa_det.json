@@ -56,6 +56,7 @@
       "+test=workload +case=workload",
       "+test=backpressure +case=workload +seed=1",
       "+test=gaps +case=workload +seed=1",
+      "+test=collision +case=midreset",
       "+test=config +case=config",
       "+test=fullscale +case=fullscale",
       "+test=malformed +case=malformed",

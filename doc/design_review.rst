@@ -39,10 +39,9 @@ their plusargs, as in the verification plan.
                                                                             IR analysis, and a run without one fails
 15   a configuration packet changes a copy already committed      high      the parser takes no header from a commit until the copy is      bench ``test=config``
                                                                             written into its bank
-16   the y load writes a residual word in the cycle in which a    high      a load write that meets a read of the same word waits one      open: no bench run makes a load write meet such a read,
-     Z pass reads it                                                        cycle                                                           and a copy without the wait passes every run; the
-                                                                                                                                            checker ``y_read_collision`` and the macro model's
-                                                                                                                                            unknown data would show one
+16   the y load writes a residual word in the cycle in which a    high      a load write that meets a read of the same word waits one      bench ``test=collision`` (the y load of group 2
+     Z pass reads it                                                        cycle                                                          starts with the Z(B) pass of iteration 4),
+                                                                                                                                           checker ``y_read_collision``
 17   after a reset in mid-matrix, later H stays misaligned        medium    both sources must restart at the first word of a matrix and     bench ``test=reset_start`` (mid-matrix and
                                                                             of a packet after a reset, as the specification states          mid-packet resets)
 ===  ==========================================================  ========  ==============================================================  ==================================================

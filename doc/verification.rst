@@ -79,6 +79,11 @@ run                                              stimulus                       
                                                  observation stream has stalled; both streams
                                                  stop before group 3 until group 2 is out, then
                                                  2,000 idle cycles
+``+test=collision +case=midreset``               both sources always valid, but the last word     y load writes of slot B words that meet the      finding 16
+                                                 of observation packet 2 is held until the Z(B)   pass's reads of them, judged by the soft words
+                                                 pass of iteration 4 of group 1 is about to       and by ``y_read_collision``
+                                                 start, so that the y load of group 2 starts
+                                                 with that pass (see below)
 ``+test=config +case=config``                    configuration packets before, between and                                                         findings 6 and
                                                  after observation packets, partial updates                                                        15
 ``+test=fullscale +case=fullscale``              full-scale H and y, then extreme random values,  the Onsager term with c above 3, a ramp 64       finding 7
@@ -224,10 +229,30 @@ file                               break in the copy                            
                                    R pass
 =================================  ==============================================  ==========================
 
-A copy of the feeder that never skips a y load write was not caught: no run
-has a y load that meets a read of the same residual word, so
-``y_read_collision`` has nothing to judge. The RTL before the move passed
-with the same break.
+A copy of the feeder that never holds a y load write (``collide`` tied low)
+passes every other run, because in them no load write meets a read of the
+same residual word. ``+test=collision`` makes them meet. Group 1 starts as
+chan_ready rises at the end of group 0, and its Z(B) pass of iteration 4
+follows 3,868 cycles later. The bench offers the last word of observation
+packet 2 from 3,859 edges after that rise, so the y load of group 2 starts
+two cycles before the pass, and its first write of a slot B word lands on
+the row that the pass reads. This offset comes from the latencies of the
+parser and of the sweep's lookahead in the RTL, which the specification
+leaves open. Any release from 3,858 to 3,862 edges meets the pass, and the
+load then waits five to one cycles. A probe of the feeder's hold condition,
+in a scratch build, counted four held writes in a row on the clean RTL, the
+longest wait that the specification gives at L = 4, and the run passed in
+Verilator and in the four-state simulator. On the copy, ``y_read_collision`` fired 512 times
+(every tile on every slot B row) in both simulators. The soft-word
+comparison failed on its own as well, on 28 of 768 words in Verilator built
+without the checkers, where the macro model's unknown read data becomes a
+pseudo-random value, and on 128 in the four-state simulator. Every other run
+passed on the copy. The feeder's checker now counts the held writes and
+prints them as ``FIGURE y_load_writes_held``, 4 in the collision run and 0
+in the others, and fails the collision run if it held none. That check was
+seen to fail on a workload run given ``+test=collision`` as a second test
+name. When the parser's or the sweep's latency changes, the run has to be
+tried on such a copy again.
 
 Running
 -------
@@ -262,7 +287,9 @@ gained add 16,512, and shortening the stalls inside slot B and the gap of
 longer than the 231,826 edges before. The sign-off command's bench check
 took 44 s for them on commit 9f58e34, with the machine's 15 cores under a
 load of about 10, and noted that as over 40 s. An idle machine was not
-available for the measurement.
+available for the measurement. The collision run adds 14,677 edges,
+and ``tests/run_bench`` took 19.6 s for the eleven runs with the machine
+under a load of about 7.
 
 Four-state reset check
 ----------------------

@@ -27,6 +27,8 @@ module vaasa_det_tb;
   localparam int END_STALL_MIN = 4500;
   localparam int END_STALL_MAX = 6000;
   localparam int GROUP_GAP = 2000;
+  localparam int LAST_Z_B_START = 15 * PASS_CYCLES + 7 * Z_IDLE_CYCLES;
+  localparam int LATE_RELEASE = LAST_Z_B_START - 9;
   localparam int MIN_RESET_EDGES = 3;
   localparam int NEVER = 32'h7fff_ffff;
   localparam int ERRORS_SHOWN = 12;
@@ -80,6 +82,7 @@ module vaasa_det_tb;
   bit reset_in_input = 1'b0;
   bit measure_interval = 1'b0;
   bit need_tags = 1'b0;
+  bit late_observation = 1'b0;
   typedef enum int {READY_ALWAYS, READY_RANDOM, READY_STRETCHES} ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
 
@@ -229,6 +232,9 @@ module vaasa_det_tb;
         ready_mode = READY_RANDOM;
         channel_late = 1'b1;
         group_gap = 1'b1;
+      end
+      "collision": begin
+        late_observation = 1'b1;
       end
       "config", "fullscale", "malformed", "lanes": begin
       end
@@ -751,6 +757,36 @@ module vaasa_det_tb;
     chan_pause_index = NEVER;
   endtask
 
+  // y load against the Z(B) pass of iteration 4. With both streams always
+  // valid, group 1 starts as the H set of group 0 frees, and its Z(B) pass
+  // of iteration 4 follows 15 passes and 7 idle gaps (3,868 cycles at L = 4)
+  // later. The last word of observation packet 2 is held until just before
+  // that, so that the y load of group 2 starts with the pass and its writes
+  // of slot B words meet the pass's reads of them. Through the latencies of
+  // the parser and the sweep's lookahead, releases 3,858 to 3,862 edges after
+  // chan_ready rises do that. At 3,859 the load's first slot B write waits
+  // four cycles in a row, the most that a pass can hold it at L = 4.
+  task automatic late_observation_end();
+    int freed_edge;
+    if (group_count < 3) begin
+      end_run("the collision test needs a case of three groups or more");
+    end
+    obs_pause_index = observation_end[2];
+
+    // chan_ready rises from low where group 0's last slice frees its H set
+    while (chan_ready !== 1'b0) @(negedge core_clk);
+    while (chan_ready !== 1'b1) @(negedge core_clk);
+    freed_edge = cycle - 1;
+    while (cycle < freed_edge + LATE_RELEASE) @(negedge core_clk);
+    if (obs_next != observation_end[2]) begin
+      report_error($sformatf("observation packet 2 was not waiting at its last word: obs word %0d of %0d", obs_next,
+                             observation_end[2]));
+    end
+    $display("collision: group 1 starts at edge %0d, last word of observation packet 2 offered from edge %0d",
+             freed_edge, cycle);
+    obs_pause_index = NEVER;
+  endtask
+
   // steady group interval from the groups after the second
   task automatic report_interval();
     int longest;
@@ -820,6 +856,9 @@ module vaasa_det_tb;
     end
     if (channel_late) begin
       late_channel_and_gap();
+    end
+    if (late_observation) begin
+      late_observation_end();
     end
 
     while (soft_index < soft_count) @(negedge core_clk);

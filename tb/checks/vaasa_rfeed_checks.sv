@@ -11,7 +11,9 @@ module vaasa_rfeed_checks
   input logic [TILES-1:0]      rw_valid_q,
   input logic [1:0]            load_read,
   input logic                  obs_write,
-  input logic                  obs_write_set
+  input logic                  obs_write_set,
+  input logic                  loading,
+  input logic                  collide
 );
 
   // Armed by the first reset, so that a random start state is never judged.
@@ -20,6 +22,23 @@ module vaasa_rfeed_checks
   always @(posedge clk) begin
     if (reset === 1'b1) begin
       armed <= 1'b1;
+    end
+  end
+
+  // y load writes held back by a read of the same word, printed as a
+  // figure so that a run shows whether it met the case at all
+  int held_writes = 0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b0 && armed && loading === 1'b1 && collide === 1'b1) begin
+      held_writes++;
+    end
+  end
+
+  final begin
+    $display("FIGURE y_load_writes_held %0d", held_writes);
+    if ($test$plusargs("test=collision") && held_writes == 0) begin
+      $error("the collision run held back no y load write");
     end
   end
 
@@ -54,5 +73,7 @@ bind vaasa_rfeed vaasa_rfeed_checks u_checks (
   .rw_valid_q      (rw_valid_q),
   .load_read       ({g_obs_set[1].load_read, g_obs_set[0].load_read}),
   .obs_write       (obs_write),
-  .obs_write_set   (obs_write_set)
+  .obs_write_set   (obs_write_set),
+  .loading         (loading_q),
+  .collide         (collide)
 );
