@@ -186,3 +186,25 @@ equiv-vaasa_det: $(TOP)/final.v $(TOP)/synth.v
 		"det_tile fakeram7_256x32 fakeram_256x64 fakeregfile_128x64" "$(TOP_EQUIV_LIBS)" \
 		> $(TOP)/equiv.log 2>&1 || { tail -20 $(TOP)/equiv.log; exit 1; }
 	@tail -3 $(TOP)/equiv.log
+
+# Measurements on the routed top that the closure record quotes. They are
+# not sign-off steps. The extraction gap reads sign-off's parasitics from
+# its last whole run of the top, so it runs after signoff-vaasa_det.
+$(TOP)/hold_census.txt: $(TOP)/final.odb scripts/hold_census.tcl
+	CENSUS_REPORT=$@ $(TOP_PNR) scripts/hold_census.tcl > $(TOP)/hold_census.log 2>&1 \
+		|| { tail -20 $(TOP)/hold_census.log; exit 1; }
+
+SIGNOFF_TOP_SPEF_DIR ?= build/signoff/vaasa_det/parasitics
+
+.PHONY: hold-census extraction-gap
+hold-census: $(TOP)/hold_census.txt
+	@grep '^hold_census' $<
+
+extraction-gap: $(TOP)/final.odb $(TOP)/final.spef
+	@for corner in slow fast; do \
+		test -f $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef || { echo "extraction-gap: $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef is missing"; exit 1; }; \
+		GAP_CORNER=$$corner GAP_SPEFS="$(TOP)/final.spef $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef" \
+		GAP_REPORT=$(TOP)/extraction_gap_$$corner.txt $(TOP_PNR) scripts/extraction_gap.tcl \
+		> $(TOP)/extraction_gap_$$corner.log 2>&1 || { tail -20 $(TOP)/extraction_gap_$$corner.log; exit 1; }; \
+		grep '^extraction_gap' $(TOP)/extraction_gap_$$corner.log; \
+	done
