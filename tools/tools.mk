@@ -5,8 +5,10 @@ THREADS := 4
 # Synthesis: $(SYNTH) TOP SDC OUT_DIR SOURCES [MACRO_LIBS]
 SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
-# Place and route: $(PNR) SCRIPT, with DESIGN naming the level
-PNR = laypnr -threads $(THREADS) -no_splash -exit
+# Place and route: $(PNR) SCRIPT, with DESIGN naming the level. The layout
+# scripts call the router's hooks for what OpenROAD's commands leave out.
+PNR_HOOKS := tools/pnr_hooks.tcl
+PNR = PNR_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # Simulation: $(SIM) FILES.. --top TB
 SIM = poppy sim
