@@ -28,7 +28,7 @@ TILE := build/det_tile
 TILE_RTL := rtl/common/vaasa_pkg.sv rtl/tile/tile_pkg.sv rtl/common/clock_gate.sv \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := constraints/det_tile.sdc
-TILE_FLOW := flow/scripts/load.tcl flow/det_tile/settings.tcl $(TILE_SDC)
+TILE_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) flow/det_tile/settings.tcl $(TILE_SDC)
 TILE_PNR := DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR)
 
 $(TILE)/sources.f: FORCE

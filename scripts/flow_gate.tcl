@@ -44,7 +44,7 @@ if {$unrouted > 0} {
 }
 
 # router markers on the final wires
-detailed_route -check_only -output_drc $build_dir/gate_drc.rpt
+pnr_check_routes $build_dir/gate_drc.rpt
 set stream [open $build_dir/gate_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $stream]]
 close $stream
@@ -53,8 +53,8 @@ if {$markers > 0} {
 }
 
 # slack with extracted wires at both corners, unless signoff/pending lists it
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+pnr_extraction_rules $platform_dir/rcx_patterns.rules
+pnr_extract
 set pending {}
 if {[file exists signoff/pending]} {
   set stream [open signoff/pending]

@@ -11,8 +11,8 @@ set_dont_use $dont_use
 # platform's clock estimate assumes, so the tree is planned with M5 values.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+pnr_clock_tree_synthesis $clock_max_skew $clock_max_slew \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
 # Port budgets follow the tree

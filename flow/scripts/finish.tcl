@@ -6,7 +6,7 @@ read_db $build_dir/routed.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+pnr_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Fill
 # Plain fillers only: decap cells placed after routing can break spacing to
@@ -22,15 +22,15 @@ save_stage final
 write_verilog -remove_cells $physical_cells $build_dir/final.v
 
 # Reports
-extract_parasitics -for_timing
+pnr_extract
 report_stage_timing final
 report_clock_skew -digits 1 > $build_dir/final_skew.rpt
 report_design_area > $build_dir/final_area.rpt
-detailed_route -check_only -output_drc $build_dir/final_check_drc.rpt
+pnr_check_routes $build_dir/final_check_drc.rpt
 set reader [open $build_dir/final_check_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $reader]]
 close $reader
 set report [open $build_dir/final_check.rpt w]
 puts $report "router violations $markers"
-puts $report "wiring faults [check_wiring]"
+puts $report "wiring faults [pnr_wiring_faults]"
 close $report

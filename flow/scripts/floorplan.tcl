@@ -7,9 +7,9 @@ link_design $design
 read_constraints
 
 # Outline
-initialize_floorplan -site $site -rows $core_rows -sites $core_sites -core_space $core_margin
+pnr_initialize_floorplan $site $core_rows $core_sites $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
+pnr_align_tracks
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
 # Taps

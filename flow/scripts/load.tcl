@@ -4,6 +4,12 @@ set design_name $::env(DESIGN)
 source flow/$design_name/settings.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
+# The router's hooks: procedures for the steps where the layout scripts need
+# more than OpenROAD's common commands (tools/README.rst)
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
 # One corner, or several for repair; each corner is named slow, fast or typical
 proc read_views {corners} {
   global platform_dir vt_flavours

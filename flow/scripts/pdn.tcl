@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing $strap_spac
   -pitch $strap_pitch(M5) -offset $strap_offset(M5)
 add_pdn_connect -grid core -layers [list [lindex $rail_layers end] M5]
 add_pdn_connect -grid core -layers {M4 M5}
-pdngen -feed_rail_ends
+pnr_pdngen
 
 # Drop estimate
 # With no cells placed yet the drop is estimated by hand: the rails of one

@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+pnr_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Route
 # The guides are made again from the saved placement, which is the one that
@@ -15,26 +15,25 @@ set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 global_route
 detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
-extract_parasitics -for_timing
+pnr_extract
 report_stage_timing route_before_repair
 
 # Repair
-repair_routed_timing -setup_margin 0 -hold_margin $routed_hold_margin \
-  -repair_args {-skip_vt_swap} -route_args [list -output_drc $build_dir/route_drc.rpt]
+pnr_repair_routed 0 $routed_hold_margin {-skip_vt_swap} [list -output_drc $build_dir/route_drc.rpt]
 check_placement
 global_connect
 
 save_stage routed
 
-extract_parasitics -for_timing
+pnr_extract
 report_stage_timing route
 report_clock_skew -digits 1 > $build_dir/route_skew.rpt
 report_design_area > $build_dir/route_area.rpt
-detailed_route -check_only -output_drc $build_dir/route_check_drc.rpt
+pnr_check_routes $build_dir/route_check_drc.rpt
 set reader [open $build_dir/route_check_drc.rpt]
 set markers [regexp -all -line {^\s*violation type} [read $reader]]
 close $reader
 set report [open $build_dir/route_check.rpt w]
 puts $report "router violations $markers"
-puts $report "wiring faults [check_wiring]"
+puts $report "wiring faults [pnr_wiring_faults]"
 close $report

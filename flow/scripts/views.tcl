@@ -11,8 +11,8 @@ set_propagated_clock [all_clocks]
 # Parasitics
 # The kit has one set of extraction rules, so the corners differ in their
 # cells alone.
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
-extract_parasitics
+pnr_extraction_rules $platform_dir/rcx_patterns.rules
+pnr_extract 0
 write_spef $build_dir/${design}_$corner.spef
 read_spef $build_dir/${design}_$corner.spef
 

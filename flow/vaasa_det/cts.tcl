@@ -31,8 +31,8 @@ puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
 # The tile's Liberty gives its clock pin an insertion delay, which the tree
 # builder balances against the top's own registers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew
+pnr_clock_tree_synthesis $clock_max_skew "" \
+  -buf_list $clock_buffers -root_buf $clock_root_buffer
 
 # SRAM clock pins on the register tree
 # Every SRAM input has 50 ps of hold, so each SRAM is clocked early: from

@@ -9,11 +9,11 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 read_guides $build_dir/groute.guide
 
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-detailed_route -check_only -output_drc $build_dir/route_drc_check.rpt
+pnr_check_routes $build_dir/route_drc_check.rpt
 set stream [open $build_dir/route_drc_check.rpt]
 set violations [regexp -all -line {^violation type} [read $stream]]
 close $stream
-set opens [check_wiring]
+set opens [pnr_wiring_faults]
 
 save_stage route
 

@@ -6,7 +6,7 @@ TOP_RTL := rtl/common/vaasa_pkg.sv rtl/common/clock_gate.sv rtl/common/reset_syn
 	rtl/common/h_sram.sv rtl/common/obs_sram.sv rtl/common/resid_sram.sv \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/vaasa_det.sdc
-TOP_FLOW := flow/scripts/load.tcl $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/views.tcl $(TOP_SDC)
+TOP_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/views.tcl $(TOP_SDC)
 
 # The tile's abstract and timing views, from its own build unless given
 TOP_TILE_VIEWS ?= build/det_tile

@@ -83,12 +83,11 @@ proc corner_slacks {} {
 # padding all of them again took 3,884 buffers on global routes.
 proc repair_hold_in_modes {{missed_only 0}} {
   global scan_enable hold_margin hold_buffer_percent
-  set only [expr {$missed_only ? "-hold_missed_only" : ""}]
-  repair_timing -hold -hold_margin $hold_margin {*}$only -max_buffer_percent $hold_buffer_percent
+  pnr_repair_hold $hold_margin $hold_buffer_percent $missed_only
   unset_case_analysis [get_ports $scan_enable]
   set ::env(SIGNOFF_MODE) shift
   read_constraints
-  repair_timing -hold -hold_margin 0 -hold_missed_only -max_buffer_percent $hold_buffer_percent
+  pnr_repair_hold 0 $hold_buffer_percent 1
   set ::env(SIGNOFF_MODE) func
   read_constraints
 }
