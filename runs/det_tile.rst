@@ -37,14 +37,14 @@ check on the final database finds none, nor any wiring fault. SLVT cells
 are 14.8% of the 33,722 placed cells, against the specification's 32%.
 
 The tree has 435 buffers from the south-edge clock pin, planned on M5
-values, with a skew bound of 25 ps::
-
-    [INFO CTS-0901]  Latency 194.9 - 207.8 ps, skew 12.8 ps, largest slew at a register 44.6 ps, wire 10263 um
+values, with a skew bound of 25 ps. The tree builder reported a latency of
+194.9 to 207.8 ps, a skew of 12.8 ps, a largest slew at a register of
+44.6 ps and 10,263 µm of wire (the log line stands in ``tools/logs.rst``).
 
 Global routing on M2 to M5 ended with no overflow (272 tracks on 145 edges
-after the first routes) and 213,002 µm of wire::
-
-    [INFO GRT-9011] Tightest area (46.7, 31.9) (49.0, 34.2) um: 96% of what detailed routing can fill; 0.0% of the die is above 100%.
+after the first routes) and 213,002 µm of wire. Its tightest area, at
+(46.7, 31.9) µm, was 96% of what detailed routing can fill, and no part of
+the die was above 100%.
 
 Repair cells
 ------------

@@ -59,9 +59,9 @@ Routing
 -------
 
 The first detailed route stopped at 1,469 violations, nearly all on M4 and
-M5 at the pin edges of the eight two-port SRAMs::
+M5 at the pin edges of the eight two-port SRAMs. The router gave up after 7
+rounds, and its report counted by type and layer::
 
-    [WARNING DRT-9910] 1469 violations are left after 7 rounds; this layout does not close.
     Metal Spacing  M4 712   Short  M4 310   eolKeepOut  M4 209  M5 112
 
 The router climbed from every pin to the one M5 track over the pin column,
