@@ -201,9 +201,9 @@ hold-census: $(TOP)/hold_census.txt
 	@grep '^hold_census' $<
 
 extraction-gap: $(TOP)/final.odb $(TOP)/final.spef
-	@for corner in slow fast; do \
-		test -f $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef || { echo "extraction-gap: $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef is missing"; exit 1; }; \
-		GAP_CORNER=$$corner GAP_SPEFS="$(TOP)/final.spef $(SIGNOFF_TOP_SPEF_DIR)/$$corner.spef" \
+	@for pair in slow:SS fast:FF; do corner=$${pair%:*}; spef=$(SIGNOFF_TOP_SPEF_DIR)/$${pair#*:}.spef; \
+		test -f $$spef || { echo "extraction-gap: $$spef is missing"; exit 1; }; \
+		GAP_CORNER=$$corner GAP_SPEFS="$(TOP)/final.spef $$spef" \
 		GAP_REPORT=$(TOP)/extraction_gap_$$corner.txt $(TOP_PNR) scripts/extraction_gap.tcl \
 		> $(TOP)/extraction_gap_$$corner.log 2>&1 || { tail -20 $(TOP)/extraction_gap_$$corner.log; exit 1; }; \
 		grep '^extraction_gap' $(TOP)/extraction_gap_$$corner.log; \
