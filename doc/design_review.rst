@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before any design work by readers who had only the
-requirements and the plan. They worked concrete cases through it and
-reported the faults they could show. A second reading of the plan added
-cases 13 to 17. The table keeps each finding, the fix that is now in the
+The plan was reviewed before any design work, from the requirements and
+the plan alone: concrete cases were worked through it, and each fault that
+a case could show was reported. A second reading of the plan added cases
+13 to 17. The table keeps each finding, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
 
