@@ -20,4 +20,16 @@ commit   level      stage                    WNS (ps)  TNS     hold      overflo
 9f58e34  vaasa_det  whole sign-off           +1.7      0       +6.0 ps   0         0      3,423 µm²     ``vaasa_det.rst``
 3717134  vaasa_det  whole sign-off, record   +1.7      0       +6.0 ps   0         0      3,423 µm²     ``signoff/vaasa_det.txt``
 9f58e34  both       flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
+e6d5a19  vaasa_det  whole sign-off, record   +21.6     0       +6.2 ps   0         0      2,670 µm²     ``closure.rst``
+a32c415  det_tile   make signoff, clean:     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``release.rst``
+                    PASS
+a32c415  vaasa_det  make signoff, clean:     +21.6     0       +6.2 ps   0         0      2,670 µm²     ``release.rst``
+                    PASS
+a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release.rst``
+2888034  det_tile   release run: PASS        +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
+2888034  vaasa_det  release run: PASS        +21.6     0       +6.2 ps   0         0      2,670 µm²     ``signoff/vaasa_det.txt``
+2888034  both       flat timing, release     +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
+
+The release rows' hold column is the worst over both modes and all
+corners: the tile's at SS, the top's and the flat run's at FF.
