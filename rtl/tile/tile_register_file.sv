@@ -3,9 +3,9 @@
 // ports. Reads are combinational from the address registers outside, and a read
 // in the cycle of a write returns the old value. The z write ports always write
 // a layer pair, port 0 the even and port 1 the odd layer, so the two never meet
-// on one entry and both win over the denoiser's port 2. At L = 2 and 4 a lane
-// only ever meets the layers k with k mod L = l, so its read mux spans just
-// those entries.
+// on one entry and both win over the denoiser's port 2. Every read port, the
+// lanes' included, selects among all 32 entries at every L, as the
+// architecture fixes it.
 module tile_register_file
   import vaasa_pkg::*;
 (
@@ -67,20 +67,7 @@ module tile_register_file
 
   // lane read ports
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    if (LAYERS % LANES == 0) begin : g_local
-      localparam int REACH = ENTRY_COUNT / LANES;
-      localparam int SHIFT = $clog2(LANES);
-
-      logic [REACH-1:0][ENTRY_WIDTH-1:0] reach;
-
-      for (genvar j = 0; j < REACH; j++) begin : g_reach
-        assign reach[j] = entry[j*LANES+l];
-      end
-
-      assign lane_data[l] = reach[lane_address[l][4:SHIFT]];
-    end else begin : g_full
-      assign lane_data[l] = entry[lane_address[l]];
-    end
+    assign lane_data[l] = entry[lane_address[l]];
   end
 
   // denoiser and drain ports

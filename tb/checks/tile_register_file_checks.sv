@@ -23,12 +23,13 @@ module tile_register_file_checks
     end
   end
 
-  // A lane port returns the entry that its address names, as long as the
-  // address keeps to the lane's own layers, which the sequencer checks.
+  // A lane port returns the entry that its address names, for every address
+  // it is given, whether or not the address keeps to the lane's own layers.
   for (genvar l = 0; l < LANES; l++) begin : g_reach_check
     lane_read: assert property (@(posedge clk) disable iff (reset !== 1'b0 || !armed)
-      !$isunknown(lane_address[l]) && (LAYERS % LANES != 0 || 32'(lane_address[l]) % LANES == l)
-        |-> lane_data[l] === entry[lane_address[l]]);
+      !$isunknown(lane_address[l]) |-> lane_data[l] === entry[lane_address[l]])
+      else $error("register-file lane port %0d: address %0d returned %h, entry holds %h",
+        l, lane_address[l], lane_data[l], entry[lane_address[l]]);
   end
 
   // An entry loads only when a write port names it: ports 0 and 1 by the
