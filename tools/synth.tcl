@@ -71,6 +71,13 @@ set_reset_inputs rst_n
 # Hierarchy
 # Units stay apart in the names only, so cells can be counted per unit.
 set_keep_hierarchy -all -across
+# Sealed modules keep their ports, and no constant passes their borders, so
+# that logic which the architecture fixes (such as the register file's
+# 32-entry read ports) is built whole even where the addresses around it
+# have constant bits.
+if {[info exists ::env(SYNTH_SEALED)] && $::env(SYNTH_SEALED) ne ""} {
+  set_keep_hierarchy -ports {*}$::env(SYNTH_SEALED)
+}
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
