@@ -28,6 +28,10 @@ TILE := build/det_tile
 TILE_RTL := rtl/common/vaasa_pkg.sv rtl/tile/tile_pkg.sv rtl/common/clock_gate.sv \
 	$(filter-out %_pkg.sv,$(sort $(wildcard rtl/tile/*.sv)))
 TILE_SDC := constraints/det_tile.sdc
+# Units that synthesis builds whole behind their own ports: the register
+# file's read ports select among all 32 entries, as the architecture fixes
+# them, although the lanes' addresses have constant low bits at L = 2 and 4.
+TILE_SEALED := tile_register_file
 TILE_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) flow/det_tile/settings.tcl $(TILE_SDC)
 TILE_PNR := DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR)
 
@@ -37,7 +41,7 @@ $(TILE)/sources.f: FORCE
 
 $(TILE)/synth.v: LEVEL_DIR := $(TILE)
 $(TILE)/synth.v: $(call stamps,$(TILE_RTL) $(TILE)/sources.f $(TILE_SDC) tools/synth.tcl)
-	$(call timed,synth,$(SYNTH) det_tile $(TILE_SDC) $(TILE) $(TILE)/sources.f)
+	$(call timed,synth,SYNTH_SEALED="$(TILE_SEALED)" $(SYNTH) det_tile $(TILE_SDC) $(TILE) $(TILE)/sources.f)
 
 $(TILE)/floorplan.odb: LEVEL_DIR := $(TILE)
 $(TILE)/floorplan.odb: $(call stamps,$(TILE)/synth.v $(TILE_FLOW) \
