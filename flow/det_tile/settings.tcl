@@ -13,11 +13,12 @@ set vt_flavours {L SL}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # Floorplan
-# About 112 x 80 um. Width and height are multiples of the site and of the
-# M5 and M4 pitches, so mirrored copies at the top stay on track.
+# About 111.5 x 82 um: the routed cells at 64% of the core, at an aspect of
+# 1.37. Width and height are multiples of the site and of the M5 and M4
+# pitches (0.432 and 2.16 um), so mirrored copies at the top stay on track.
 set site asap7sc7p5t
-set core_rows 288
-set core_sites 2040
+set core_rows 296
+set core_sites 2024
 set core_margin 1.08
 set tap_distance 25
 set aspect_window {1.3 1.5}
