@@ -157,6 +157,18 @@ check-det_tile: $(TILE)/placed.odb
 	scripts/check_floorplan --def $(TILE)/placed.def --settings flow/det_tile/settings.tcl \
 		--chains $(TILE)/scan_chains.txt
 
+# Route-guide usage at global route, over the die and the register file
+$(TILE)/congestion.txt: LEVEL_DIR := $(TILE)
+$(TILE)/congestion.txt: $(call stamps,$(TILE)/global_route.odb scripts/congestion_map.tcl scripts/congestion_png)
+	DESIGN=det_tile DB=$(TILE)/global_route.odb UNIT=u_register_file. CONGESTION_CSV=$(TILE)/congestion.csv \
+		$(PNR) scripts/congestion_map.tcl > $(TILE)/congestion.log 2>&1 || { tail -5 $(TILE)/congestion.log; exit 1; }
+	grep '^congestion_map:' $(TILE)/congestion.log > $@
+	scripts/congestion_png $(TILE)/congestion.csv runs/det_tile_congestion.png >> $@
+	@cat $@
+
+.PHONY: congestion-det_tile
+congestion-det_tile: $(TILE)/congestion.txt
+
 $(TILE)/cell_counts.txt: $(TILE)/synth.v
 
 # Cell counts per unit of every level
