@@ -33,7 +33,7 @@ early-det_tile: $(TILE)/placed.odb
 early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
-CI_STEPS := model-check bench lanes xcheck signoff-function \
+CI_STEPS := model-check bench lanes regfile xcheck signoff-function \
 	flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
 	early-det_tile early-vaasa_det scan-shift
 

@@ -1,12 +1,15 @@
-# Own tests: bench, lane builds, model, four-state reset, scan shift and RTL equivalence
+# Own tests: bench, lane builds, register file, model, four-state reset, scan shift and RTL equivalence
 
-.PHONY: bench lanes model-check xcheck scan-shift rtl-equiv
+.PHONY: bench lanes regfile model-check xcheck scan-shift rtl-equiv
 
 bench:
 	tests/run_bench
 
 lanes:
 	tests/run_lanes
+
+regfile:
+	tests/run_regfile
 
 model-check:
 	python3 model/test_model.py
