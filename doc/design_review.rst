@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work, from the requirements and
 the plan alone: concrete cases were worked through it, and each fault that
 a case could show was reported. A second reading of the plan added cases
-13 to 17. The table keeps each finding, the fix that is now in the
+13 to 17. Case 18 was found in the release 1.0 RTL, where the lane read
+ports at L = 2 and 4 did not span all 32 entries as the architecture fixes
+them; its fix is the RTL change of release 1.1. The table keeps each finding, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
 
@@ -44,4 +46,8 @@ their plusargs, as in the verification plan.
                                                                                                                                            checker ``y_read_collision``
 17   after a reset in mid-matrix, later H stays misaligned        medium    both sources must restart at the first word of a matrix and     bench ``test=reset_start`` (mid-matrix and
                                                                             of a packet after a reset, as the specification states          mid-packet resets)
+18   lane port 1 at L = 4 addressed with entry 4 returns          high      every read port, the lanes' included, selects among all 32      unit-level run ``tests/run_regfile`` at L = 2, 3
+     entry 5, because the port decoded only the lane's own                  entries at every L, and synthesis keeps the register file       and 4 (lane ports given addresses outside their
+     layers                                                                 sealed so that the sequencer's constant address bits do not     layers), assertion ``lane_read`` at every address,
+                                                                            cut the trees                                                   register-file cell count in runs/
 ===  ==========================================================  ========  ==============================================================  ==================================================

@@ -204,12 +204,11 @@ Register file and residual words
 
 Register-file entry {slot, k} holds x̂(k) of the slot, and z(k) between a Z
 pass and its denoiser job. Read ports 0 to L−1 feed the lanes, port L the
-denoiser and port L+1 the result drain. At L = 2 and 4 lane l only ever
-reads the layers k with k mod L = l, so its port selects among those 32/L
-entries (8 at L = 4). At L = 3 every lane port selects among all 32. The
-read takes one cycle from the address register to the operand register at
-every L. Write ports 0 and 1 take the z
-write-back and port 2 the denoiser's x̂.
+denoiser and port L+1 the result drain. Every read port selects among all
+32 entries at every L, so a lane port returns the entry it is addressed
+with, also outside the layers the sequencer gives that lane. The read takes
+one cycle from the address register to the operand register. Write ports 0
+and 1 take the z write-back and port 2 the denoiser's x̂.
 
 Residual word {slot, m} of tile t holds y(m) in bits 63:32 and r(m) in bits
 31:0, both {I, Q}, for subcarrier 8·slot + t.

@@ -311,38 +311,20 @@ the z write-back of a layer pair and port 2 the denoiser's x̂. A read is
 combinational from an address register outside the file, and a read in the
 cycle of a write returns the old value.
 
-The architecture plan has every lane read port fan all 32 entries into its
-lane. The RTL builds that full mux only where a lane can meet every entry.
-Lane l takes entry e = L·t + l in cycle t of a pass, and that entry's layer
-is k = e mod 16. When L divides 16, every row starts at lane 0, so lane l
-only ever meets the layers with k mod L = l, in either slot, and its read
-port selects among just those entries:
+Every read port, the lanes' included, selects among all 32 entries at
+every L, and the read takes one cycle from the address register to the
+lane operand register. At L = 2 and 4 the sequencer only ever gives lane l
+entries of its own layers (k mod L = l), so the low bits of its address are
+constant. Synthesis keeps the register file sealed, so those constants do
+not cut its read trees back to the entries a lane meets, and a lane port
+returns the entry it is given at any address. The testbench asserts this at
+every lane port, and a unit-level run of the register file gives each lane
+port addresses outside its own layers.
 
-=====  =======================================  ==========
-L      entries a lane read port reaches         read mux
-=====  =======================================  ==========
-2      16, layers k mod 2 = l of both slots     16 to 1
-3      all 32                                   32 to 1
-4      8, layers k mod 4 = l of both slots      8 to 1
-=====  =======================================  ==========
-
-At L = 3 a row of 16 entries does not start at lane 0 (row 1 starts at
-lane 1), so every lane meets every layer and keeps the plan's 32-entry mux.
-The denoiser and drain ports select among all 32 entries at every L.
-
-At L = 2 and 4 a lane port decodes only the address bits above the lowest
-log₂L, and returns entry {address[4:log₂L], l} whatever its lowest bits
-are. That is the entry addressed as long as the address keeps to the lane's
-own layers, which the sequencer does for every pass. The testbench asserts
-both, at the sequencer's lane address register and at the read port.
-
-We narrowed the muxes because the plan expected the 32-entry trees to
-crowd the tile's routing at its fixed utilization, and a lane at L = 2 or 4
-never uses the other entries. The plan counted about 8,000 cells for the
-register file. With each L = 4 port selecting among 8 entries, synthesis
-gave it 1,731 cells, and the tile routed at 63% utilization. The function
-is the same, and the read still takes one cycle from the address register
-to the lane operand register at every L.
+The register file synthesizes to about 4,100 cells at L = 4, most of them
+in the six 32-to-1 read trees of 24 bits. The trees are the tile's most
+crowded routing, and the tile's outline is set for them at 64% utilization
+after routing.
 
 Fixed latencies
 ---------------

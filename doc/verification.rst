@@ -171,7 +171,8 @@ file                               assertions                      checked
 ``tile_lane_checks.sv``            ``operand_h_load``,             the operand and x̂ registers take their inputs one
                                    ``operand_x_load``,             cycle later (the one-cycle register-file read)
                                    ``x_operand_load``
-``tile_register_file_checks.sv``   ``lane_read``, ``entry_load``   a lane port returns the addressed entry, and an entry's
+``tile_register_file_checks.sv``   ``lane_read``, ``entry_load``   a lane port returns the entry that its address names, for
+                                                                   every known address of the 32 at every L, and an entry's
                                                                    clock gate opens exactly when a write port names it
 ``tile_sequencer_checks.sv``       ``lane_port_conflict``,         an R slice and a row-0 Z slice never share the lane
                                    ``lane_port_order``,            ports, a lane addresses only its own layers, and the
@@ -264,6 +265,8 @@ target                 runs
 =====================  ===========================================================
 ``make bench``         ``tests/run_bench``, every run above in Verilator
 ``make lanes``         ``tests/run_lanes``, the lanes case at L = 2 and 3
+``make regfile``       ``tests/run_regfile``, the register file alone at L = 2, 3
+                       and 4
 ``make model-check``   the model's self-checks and ``model/make_cases.py --check``
 ``make xcheck``        ``tests/run_xcheck``, the four-state reset check below
 ``make scan-shift``    ``tests/run_scan_shift``, the scan shift at both levels
@@ -315,6 +318,68 @@ must return 64 r values a pass and pulse ``xo_done[0]`` once. The run covers
 about 7,100 edges in 2 s and ends with ``XCHECK PASS``. It was seen to fail on
 copies of the RTL in which the reset of ``soft_valid`` (unknown from edge 3 on)
 or of ``xo_done`` in the denoiser (unknown at edge 1) had been removed.
+
+Register file
+-------------
+
+``tests/run_regfile`` runs ``tests/tile_register_file_tb.sv``, a testbench of
+``tile_register_file`` alone, at L = 2, 3 and 4 (``+define+VAASA_LANES``),
+in the four-state simulator and in Verilator, with the checker of
+``tile_register_file_checks.sv`` bound in. The testbench keeps its own model
+of the 32 entries, written from the Register file section of the
+specification. A pair write to pair p loads entries 2p and 2p + 1, an x write
+loads its entry, and the pair write wins where both name one entry.
+
+Inputs change at the falling edge. Every lane port, the denoiser port and
+the drain port get a new address in every cycle, drawn from all 32 entries,
+so about half of the lane addresses or more lie outside the lane's own
+layers (k mod L ≠ l). The data of every port is compared with the model
+before the rising edge, so a read in the cycle of a write must return the old
+value. An entry is compared only once it has been written, because the
+entries have no reset. A run goes through these steps after a reset of three
+edges, which arms the checker:
+
+* every entry is written through the pair ports, with its number in the low
+  bits;
+* entries 4 and 5 are written with different values, and then every lane
+  reads entry 4 and then entry 5;
+* an x write, a pair write and both writes on one entry are each read in
+  their own cycle and in the next;
+* every port walks through all 32 addresses;
+* 4,000 random cycles, each idle or with a pair write, an x write or both,
+  where a quarter of the x writes fall into the pair being written;
+* the fill and the walk again.
+
+A mismatch is reported with ``$error`` and fails the run. The run also fails
+if a port was never compared, if a lane never got an address outside its own
+layers, or if no read met a write or no pair write met an x write. The script
+prints one line for each L and exits nonzero on any failure. ``--rtl FILE``
+takes the register file from another file, and the logs go to
+``build/regfile_unit``. With seed 1 on commit 7aa275d, every L passed in
+both simulators:
+
+===  ==============  ======================  ===========  =====================
+L    reads compared  lane reads outside own  four-state   Verilator, with build
+                     layers, each lane
+===  ==============  ======================  ===========  =====================
+2    16,458          2,024 to 2,035          under 0.1 s  4.7 s
+3    20,569          2,533 to 2,818          under 0.1 s  4.6 s
+4    24,684          3,058 to 3,103          under 0.1 s  4.5 s
+===  ==============  ======================  ===========  =====================
+
+Given the register file of release 1.0, whose lane ports at L = 2 and 4
+select only among the entries of the lane's own layers, the run failed at
+L = 2 (4,059 mismatches) and L = 4 (12,293) in both simulators, and passed at
+L = 3, where that file already had the full mux. ``lane_read`` fired in every
+failing run, 12,294 times at L = 4 in the four-state simulator, and
+``entry_load`` never did. At L = 4 the directed step gave::
+
+    neighbour, lanes read entry 4, cycle 20: lane port 1 address 4 returned 5b5b5b, entry 4 holds 4a4a4a
+    register-file lane port 1: address 4 returned 5b5b5b, entry holds 4a4a4a
+
+The assertion fired somewhat more often in Verilator (12,321 times), because
+there the entries start random and it also judges reads of entries that have
+not been written yet.
 
 Scan shift
 ----------
