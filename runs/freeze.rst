@@ -37,3 +37,14 @@ vaasa_det   495.28 × 246.84       493.07 × 244.62       tiles and macros in tw
 
 The tile's figures are from the sign-off rerun ``so-tile-rerun`` on commit
 9f58e34, and the top's from ``make check-vaasa_det`` on the same commit.
+
+Change after the freeze
+-----------------------
+
+Release 1.1 changes the RTL once after the freeze, at commit 30e14fd: the
+register file's lane read ports select among all 32 entries at every L, as
+the architecture fixes them, where release 1.0 had narrowed them at L = 2
+and 4 (``runs/regfile.rst``). The read still takes one cycle from the
+address register to the lane operand register, and the H broadcast four
+cycles. ``tests/run_rtl_equiv 9800005`` proves the new RTL of both levels
+equal at their ports to release 1.0's netlists.
