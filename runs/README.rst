@@ -21,14 +21,22 @@ commit   level      stage                    WNS (ps)  TNS     hold      overflo
 3717134  vaasa_det  whole sign-off, record   +1.7      0       +6.0 ps   0         0      3,423 µm²     ``signoff/vaasa_det.txt``
 9f58e34  both       flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
 e6d5a19  vaasa_det  whole sign-off, record   +21.6     0       +6.2 ps   0         0      2,670 µm²     ``closure.rst``
-a32c415  det_tile   make signoff, clean:     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``release.rst``
+a32c415  det_tile   make signoff, clean:     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``release-1.0.rst``
                     PASS
-a32c415  vaasa_det  make signoff, clean:     +21.6     0       +6.2 ps   0         0      2,670 µm²     ``release.rst``
+a32c415  vaasa_det  make signoff, clean:     +21.6     0       +6.2 ps   0         0      2,670 µm²     ``release-1.0.rst``
                     PASS
-a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release.rst``
+a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
 2888034  det_tile   release run: PASS        +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
 2888034  vaasa_det  release run: PASS        +21.6     0       +6.2 ps   0         0      2,670 µm²     ``signoff/vaasa_det.txt``
-2888034  both       flat timing, release     +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release.rst``
+2888034  both       flat timing, release     +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
+159c8f5  det_tile   whole sign-off, full     +31.7     0       +9.5 ps   0         0      5,570 µm²     ``regfile.rst``
+                    read ports
+638221f  vaasa_det  whole sign-off, record   +9.1      0       +4.0 ps   0         0      2,662 µm²     ``regfile.rst``
+80385f4  det_tile   release 1.1 run: OPEN    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release.rst``
+                    (die area)
+80385f4  vaasa_det  release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release.rst``
+                    (die area, levels)
+80385f4  both       flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -148,7 +148,7 @@ D's figures are from its whole run and its run with ``--record``; the
 release figures are from the runs that recorded them
 (``build/so-top-rec1``, commit e6d5a19's ``runs/signoff.csv``), and the
 whole ``make signoff`` runs on clean checkouts of a32c415 and of the
-release commit read the same (``runs/release.rst``), on the same layout.
+release commit read the same (``runs/release-1.0.rst``), on the same layout.
 
 Repair on the global routes also adds buffers that no limit of the
 specification asks for: the router's cures against crosstalk on nets into

@@ -76,3 +76,25 @@ What was not read back
 - The hand-off constraints name one reference register of the routed top
   for the port budgets (the integration notes explain it). They fit only
   this netlist.
+
+Release 1.1
+-----------
+
+``make handoff`` on the release 1.1 layouts (clean checkout of commit
+80385f4, after its ``make signoff``) passed all 11 readback checks in
+147 s::
+
+    PASS  det_tile LEF  det_tile 111.456 x 82.08 um, 316 pins, obstructions M1,M2,M3,M4,M5, supplies on M5, pin order of 314 pins matches
+    PASS  det_tile GDS  det_tile 111.456 x 82.08 um, 316 pin labels
+    PASS  det_tile Liberty slow  313 ports, setup, hold and clock-to-output within 0.67 ps, clock latency 165.2 to 195.2 ps, tolerance 2.0 ps
+    PASS  det_tile Liberty fast  313 ports, setup, hold and clock-to-output within 0.36 ps, clock latency 103.3 to 120.5 ps, tolerance 2.0 ps
+    PASS  det_tile Liberty typical  313 ports, setup, hold and clock-to-output within 0.49 ps, clock latency 125.8 to 147.0 ps, tolerance 2.0 ps
+    PASS  pin table det_tile in doc/integration.rst  equals the table from build/det_tile/final.def, 33 rows
+    PASS  vaasa_det LEF  vaasa_det 491.824 x 251.16 um, 259 pins, obstructions M1,M2,M3,M4,M5,M6,M7,M8,M9, supplies on M8,M9
+    PASS  vaasa_det GDS  vaasa_det 491.824 x 251.16 um, 259 pin labels, 8 det_tile, 6 fakeram7_256x32, 4 fakeram_256x64, 8 fakeregfile_128x64
+    PASS  vaasa_det netlist and func constraints  18505 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint, slow setup 10.1 hold 21.5 ps, fast setup 99.1 hold 3.9 ps (source within 1.0 ps)
+    PASS  vaasa_det netlist and shift constraints  18505 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint, slow setup 325.1 hold 21.5 ps, fast setup 339.2 hold 3.9 ps (source within 1.0 ps)
+    PASS  pin table vaasa_det in doc/integration.rst  equals the table from build/vaasa_det/final.def, 14 rows
+
+The pin tables of the integration notes were written from the same
+layouts before the run.

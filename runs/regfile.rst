@@ -141,6 +141,26 @@ lost most of its margin. At the end of the flow the top read +4.9 ps of
 setup (release 1.0, +16.8 ps) and +5.3 ps of hold, and a partial sign-off
 run read +9.1 and +4.0 ps.
 
+A whole sign-off run of the top with ``--record`` (at commit 638221f)
+passed 27 checks. ``levels`` failed, because it read the tile's last whole
+run, which had failed ``record`` before the tile's figures were written
+again, and the die-area goal was open as listed.
+
+===========================  ===========  ===========
+top figure                   release 1.0  release 1.1
+===========================  ===========  ===========
+setup slack                  +21.6 ps     +9.1 ps
+hold slack                   +6.2 ps      +4.0 ps
+mean clock arrival, SS       376.6 ps     418.2 ps
+port skew, func SS           17.6 ps      18.3 ps
+placed cells                 18,755       18,479
+hold buffers                 1,593        1,562
+clock tree buffers           410 + 18     374 + 18
+wire                         337.7 mm     336.3 mm
+block power (TT)             278.6 mW     278.9 mW
+static IR drop, VDD          1.35%        1.36%
+===========================  ===========  ===========
+
 Port registers on earlier branches
 ----------------------------------
 
