@@ -27,5 +27,5 @@ figure = "bench_group_cycles"       # FIGURE group_cycles: steady interval betwe
 max = 4300
 
 [[goal]]
-figure = "die_area_um2"             # outline frozen with the RTL: 112.32 x 79.92 um, 64% after routing
-max = 8977
+figure = "die_area_um2"             # outline frozen with the full read ports: 111.456 x 82.08 um, 64% after routing
+max = 9149

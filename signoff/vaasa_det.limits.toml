@@ -68,5 +68,5 @@ figure = "bench_group_cycles"       # FIGURE group_cycles: steady interval betwe
 max = 4300
 
 [[goal]]
-figure = "die_area_um2"             # outline frozen with the RTL: 495.28 x 246.84 um, two rows of four tiles and the spine
-max = 122255
+figure = "die_area_um2"             # outline frozen with the full read ports: 491.824 x 251.16 um, two rows of four tiles and the spine
+max = 123527
