@@ -37,6 +37,11 @@ a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a    
 80385f4  vaasa_det  release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release.rst``
                     (die area, levels)
 80385f4  both       flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release.rst``
+61d27af  det_tile   release 1.1 sign-off:    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release.rst``
+                    PASS
+61d27af  vaasa_det  release 1.1 sign-off:    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release.rst``
+                    PASS
+61d27af  both       flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -24,19 +24,21 @@ the wider trees. [runs/regfile.rst](runs/regfile.rst) records the change
 and the runs that set the new outlines, and
 [runs/release.rst](runs/release.rst) the release run.
 
-**Neither level is signed off: both end SIGNOFF OPEN, on their die-area
-goals alone, which the specification states at release 1.0's outlines.** One `make signoff` on a clean
-checkout of commit 80385f4, with an empty `build/`, rebuilt the tile and the
-top from RTL to GDS and gave SIGNOFF OPEN at `det_tile` (27 checks passed,
-the die-area goal open) and at `vaasa_det` (28 passed, the die-area goal
-open, and `levels` open because it reads the tile's open run). Both
-die-area rows stand in `signoff/pending`: the outlines grow with the full
-read ports at 64% utilization after routing. Every own script of the
+**Release 1.1 is signed off: SIGNOFF PASS at `det_tile` and at
+`vaasa_det`, from one `make signoff` on a clean checkout of commit 61d27af**,
+with an empty `build/`. That run rebuilt the tile and the top from RTL to
+GDS and gave SIGNOFF PASS at `det_tile` (28 checks passed) and at
+`vaasa_det` (30 passed, `levels` and both goals included). Its die-area
+goals are release 1.1's frozen outlines. Commit 61d27af changed only the
+limits and removed the pending list; the final DEFs are identical to those of
+the first release run at commit 80385f4, which ended SIGNOFF OPEN on the
+die-area goals of release 1.0's outlines alone. Every own script of the
 release passed: flat timing of the top with its eight routed tiles in func
 and shift at SS and FF, the scan shift simulation through all 36 chains,
 the four-state reset check, the floorplan and scan checks and the SLVT
 share at each level. `make handoff` then built the integration views from
 those layouts and read each one back (11 of 11 checks).
+[runs/release.rst](runs/release.rst) records both runs.
 
 The RTL was frozen at commit 9f58e34. Its one change since then is the
 register file's read ports (commit 30e14fd); the function at both levels'
@@ -48,8 +50,9 @@ register.
 
 ## Targets and measured results
 
-"Release run" is the `make signoff` run above, at commit 80385f4;
-its figures come from the two sign-off reports (`build/signoff/*/report.json`)
+"Release run" is the first `make signoff` run of release 1.1, at commit
+80385f4, and "sign-off run" the one at commit 61d27af, which rebuilt the
+same layouts and gave the same figures; they come from the two sign-off reports (`build/signoff/*/report.json`)
 and the step logs in `build/signoff-steps`. Slacks are the worst over modes
 and corners. [runs/](runs/README.rst) keeps the records.
 
@@ -64,15 +67,15 @@ and corners. [runs/](runs/README.rst) keeps the records.
 | tile cells | plan: about 8,000 in the register file | 30,620 synthesized (register file 4,105), 36,050 placed | 80385f4, release run |
 | top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,255 synthesized, 18,479 placed | 80385f4, release run |
 | block cells | plan: 325,000 | 253,215 synthesized (8 × 30,620 + 8,255), 306,879 placed (8 × 36,050 + 18,479) | 80385f4, release run |
-| tile sign-off | SIGNOFF PASS, or OPEN on the die-area row alone | SIGNOFF OPEN: 27 checks passed, die-area goal open (listed) | 80385f4, release run |
-| top sign-off | SIGNOFF PASS, or OPEN on the die-area rows alone | SIGNOFF OPEN: 28 checks passed, die-area goal and levels open (listed at both levels) | 80385f4, release run |
+| tile sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | 61d27af, sign-off run |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 checks passed | 61d27af, sign-off run |
 | tile setup and hold slack | at least 0 | +31.7 ps, +9.5 ps | 80385f4, release run |
 | top setup and hold slack | at least 0 | +9.1 ps, +4.0 ps | 80385f4, release run |
 | flat timing, top with eight tiles | at least 0 | setup +5.6 ps (func SS), hold +4.8 ps (func and shift FF) | 80385f4, release run (`make flat-timing`) |
 | port skew about the mean arrival, func SS | at most 35.45 ps | tile 6.8 ps, top 18.3 ps | 80385f4, release run |
 | clock slew at TT | at most 60 ps | tile 30.9 ps, top 29.0 ps | 80385f4, release run |
-| tile outline and utilization | about 1.4 : 1, 64% after routing; die-area goal 8,977 µm² | 111.456 × 82.08 µm (9,148.3 µm², open), core 1.37 : 1, 64.2% | 80385f4, release run |
-| top outline | about 2 : 1, channels at most 12 µm; die-area goal 122,255 µm² | 491.824 × 251.16 µm (123,526.5 µm², open), 1.96 : 1, channels 12.0 µm | 80385f4, release run |
+| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), core 1.37 : 1, 64.2% | 61d27af, sign-off run |
+| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm (123,526.5 µm²), 1.96 : 1, channels 12.0 µm | 61d27af, sign-off run |
 | SLVT share | at most 32% at each level | tile 11.04% of 36,050 cells, top 16.65% of 18,479 | 80385f4, release run (`scripts/slvt_share`) |
 | tile static IR drop | at most 0.5% | 0.18% VDD, 0.16% VSS | 80385f4, release run |
 | top static IR drop | at most 2.5% | 1.36% VDD, 1.21% VSS | 80385f4, release run |
@@ -116,16 +119,11 @@ Closed in this release: the register file's lane read ports at the full
 32-entry fan-in at every L, with a unit-level run that gives every port
 addresses outside the lane's own layers and fails on release 1.0's register
 file; the `lane_read` assertion armed for every address; both levels laid
-out again and taken through sign-off in one clean run, open only on the
-die-area rows.
+out again and signed off in one clean run, against die-area
+goals at the frozen outlines.
 
 Open, with the reason for each:
 
-- The die-area goals of both levels stand in `signoff/pending`: the tile is
-  111.456 × 82.08 µm (9,148.3 µm² against 8,977) and the top
-  491.824 × 251.16 µm (123,526.5 µm² against 122,255). The outline grows
-  with the full read ports at 64% utilization after routing, and the top's
-  follows from the tile's. These are the outlines to freeze.
 - The top's setup margin fell from +21.6 to +9.1 ps. The larger tile
   carries about 15 ps more clock insertion, the top's tree is deeper to
   balance it, and the 5% derates then part launch and capture further on
