@@ -30,7 +30,8 @@ TILE_RTL := rtl/common/vaasa_pkg.sv rtl/tile/tile_pkg.sv rtl/common/clock_gate.s
 TILE_SDC := constraints/det_tile.sdc
 # Units that synthesis builds whole behind their own ports: the register
 # file's read ports select among all 32 entries, as the architecture fixes
-# them, although the lanes' addresses have constant low bits at L = 2 and 4.
+# them, although the lanes' address registers load constant low bits at L = 2
+# and 4, which synthesis would otherwise take as fixed.
 TILE_SEALED := tile_register_file
 TILE_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) flow/det_tile/settings.tcl $(TILE_SDC)
 TILE_PNR := DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR)

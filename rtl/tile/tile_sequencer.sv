@@ -179,6 +179,8 @@ module tile_sequencer
     .gated_clk  (address_clk)
   );
 
+  // Every lane port has a 5-bit address register of its own at every L, so
+  // that a scan load can put any entry on any lane tree.
   if (ROW_CROSSING) begin : g_lane_address
     always_ff @(posedge address_clk) begin
       for (int l = 0; l < LANES; l++) begin
@@ -189,23 +191,20 @@ module tile_sequencer
         end
       end
     end
-  end else begin : g_shared_address
-    // At L = 2 and 4 the lanes read the same row of their own layers, so one
-    // register serves them all.
+  end else begin : g_row_address
+    // At L = 2 and 4 the lanes read one row of their own layers, and the low
+    // bits of lane l always load l. Synthesis keeps those bits as registers,
+    // because it drops no register for holding a constant.
     localparam int SHIFT = $clog2(LANES);
 
-    logic [4:SHIFT] shared_address;
-
     always_ff @(posedge address_clk) begin
-      if (z_init) begin
-        shared_address <= {operand_control.slot, operand_control.base[3:SHIFT]};
-      end else begin
-        shared_address <= {next_control.slot, next_entry[3:SHIFT]};
+      for (int l = 0; l < LANES; l++) begin
+        if (z_init) begin
+          lane_address[l] <= {operand_control.slot, operand_control.base[3:SHIFT], SHIFT'(l)};
+        end else begin
+          lane_address[l] <= {next_control.slot, next_entry[3:SHIFT], SHIFT'(l)};
+        end
       end
-    end
-
-    for (genvar l = 0; l < LANES; l++) begin : g_lane
-      assign lane_address[l] = {shared_address, SHIFT'(l)};
     end
   end
 
