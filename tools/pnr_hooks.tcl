@@ -58,10 +58,12 @@ proc pnr_wiring_faults {} {
 }
 
 # Timing repair on the routed database with its own extraction, then
-# rerouting of what changed.
-proc pnr_repair_routed {setup_margin hold_margin repair_args route_args} {
+# rerouting of what changed. With missed_only 1, hold repair pads only the
+# ends below the margin, and no others for coupling or variation.
+proc pnr_repair_routed {setup_margin hold_margin repair_args route_args {missed_only 0}} {
+  set hold_args [expr {$missed_only ? "-hold_missed_only" : ""}]
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -repair_args $repair_args -route_args $route_args
+    -repair_args $repair_args -hold_args $hold_args -route_args $route_args
 }
 
 # Hold repair to a margin. With missed_only 1, ends that already meet the
