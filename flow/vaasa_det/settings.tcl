@@ -90,6 +90,7 @@ set sram_clock_tolerance 15
 # pad up to 40% of the cells, over its default limit of 20%.
 set hold_margin 8
 set setup_margin 10
+set routed_hold_margin 5
 set hold_buffer_percent 40
 
 # Routing
