@@ -35,7 +35,7 @@ early-vaasa_det: $(TOP)/place.odb
 
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function \
 	flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
-	early-det_tile early-vaasa_det scan-shift
+	early-det_tile early-vaasa_det scan-shift scan-capture
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -58,7 +58,7 @@ ci:
 # the end if any step did. Outside CI, about two hours.
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
-	flat-timing scan-shift xcheck floorplan-det_tile floorplan-vaasa_det slvt-det_tile slvt-vaasa_det
+	flat-timing scan-shift scan-capture xcheck floorplan-det_tile floorplan-vaasa_det slvt-det_tile slvt-vaasa_det
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 build-det_tile: gds-det_tile views-det_tile

@@ -1,6 +1,6 @@
-# Own tests: bench, lane builds, register file, model, four-state reset, scan shift and RTL equivalence
+# Own tests: bench, lane builds, register file, model, four-state reset, scan shift, scan capture and RTL equivalence
 
-.PHONY: bench lanes regfile model-check xcheck scan-shift rtl-equiv
+.PHONY: bench lanes regfile model-check xcheck scan-shift scan-capture rtl-equiv
 
 bench:
 	tests/run_bench
@@ -20,6 +20,9 @@ xcheck:
 
 scan-shift:
 	tests/run_scan_shift
+
+scan-capture:
+	tests/run_scan_capture
 
 rtl-equiv:
 	tests/run_rtl_equiv
