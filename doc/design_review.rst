@@ -6,7 +6,9 @@ the plan alone: concrete cases were worked through it, and each fault that
 a case could show was reported. A second reading of the plan added cases
 13 to 17. Case 18 was found in the release 1.0 RTL, where the lane read
 ports at L = 2 and 4 did not span all 32 entries as the architecture fixes
-them; its fix is the RTL change of release 1.1. The table keeps each finding, the fix that is now in the
+them; its fix is the RTL change of release 1.1. Case 19 was found in
+release 1.1's tile netlist, where scan could not reach most legs of the
+lane read trees; its fix is the RTL change of release 1.2. The table keeps each finding, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
 
@@ -50,4 +52,9 @@ their plusargs, as in the verification plan.
      entry 5, because the port decoded only the lane's own                  entries at every L, and synthesis keeps the register file       and 4 (lane ports given addresses outside their
      layers                                                                 sealed so that the sequencer's constant address bits do not     layers), assertion ``lane_read`` at every address,
                                                                             cut the trees                                                   register-file cell count in runs/
+19   on release 1.1's tile netlist no scan load can put address   medium    every read port has a 5-bit address register of its own at      scan capture run ``tests/run_scan_capture`` on the
+     4 on lane port 1, because the lanes shared one address                 every L, on a scan chain, loaded by the sequencer with the      routed tile, a step of ``make signoff`` (each lane
+     register and bits 1:0 of lane 1's address were tied to 01,             address it gave before                                          port loads every entry from addresses outside its
+     so three quarters of each lane tree's legs were                                                                                        lane's layers)
+     untestable under stuck-at test
 ===  ==========================================================  ========  ==============================================================  ==================================================

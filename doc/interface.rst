@@ -206,8 +206,11 @@ Register-file entry {slot, k} holds x̂(k) of the slot, and z(k) between a Z
 pass and its denoiser job. Read ports 0 to L−1 feed the lanes, port L the
 denoiser and port L+1 the result drain. Every read port selects among all
 32 entries at every L, so a lane port returns the entry it is addressed
-with, also outside the layers the sequencer gives that lane. The read takes
-one cycle from the address register to the operand register. Write ports 0
+with, also outside the layers the sequencer gives that lane. Each read port
+has a 5-bit address register of its own, on a scan chain: lane l's in the
+sequencer, the denoiser's in the denoiser, and the drain's among the pin
+registers (``xo_rd_addr``). The read takes one cycle from the address
+register to the operand register. Write ports 0
 and 1 take the z write-back and port 2 the denoiser's x̂.
 
 Residual word {slot, m} of tile t holds y(m) in bits 63:32 and r(m) in bits
@@ -226,7 +229,7 @@ cycle later.
 ===============================  ==========================================================
 register bank                    gate open in a cycle with
 ===============================  ==========================================================
-lane address register            an R pass command at the pin registers, or a slice of an
+lane address registers           an R pass command at the pin registers, or a slice of an
                                  R pass there with no command beside it, or a Z slice that
                                  holds row-0 entries at the operand stage
 register-file entry {slot, k}    a z write of the entry's layer pair on ports 0 and 1
@@ -238,8 +241,8 @@ o = rs(c·r_prev, 4, 32)          the residual word taken two cycles before
 y·2⁸ + 2⁷ + o                    the residual word taken three cycles before
 ===============================  ==========================================================
 
-So an R pass loads the lane address register in its command cycle and in
-every slice cycle, and a Z pass loads it only for the slices that hold row-0
+So an R pass loads the lane address registers in its command cycle and in
+every slice cycle, and a Z pass loads them only for the slices that hold row-0
 entries, 16/L of them (six at L = 3). A register-file entry takes no clock
 edge while no write port names it, also in the cycles after a reset.
 

@@ -312,14 +312,23 @@ combinational from an address register outside the file, and a read in the
 cycle of a write returns the old value.
 
 Every read port, the lanes' included, selects among all 32 entries at
-every L, and the read takes one cycle from the address register to the
-lane operand register. At L = 2 and 4 the sequencer only ever gives lane l
-entries of its own layers (k mod L = l), so the low bits of its address are
-constant. Synthesis keeps the register file sealed, so those constants do
-not cut its read trees back to the entries a lane meets, and a lane port
-returns the entry it is given at any address. The testbench asserts this at
-every lane port, and a unit-level run of the register file gives each lane
-port addresses outside its own layers.
+every L and has a 5-bit address register of its own: lane l's in the
+sequencer, the denoiser's in the denoiser and the drain's among the tile's
+pin registers (``xo_rd_addr``). The read takes one cycle from that register
+to the operand register. At L = 2 and 4 the sequencer only ever gives lane l
+entries of its own layers (k mod L = l), so it loads the low bits of lane
+l's register with l. These bits are still real scan flops, so a scan load
+can put any address on any lane port, and every leg of the read trees can
+be tested.
+
+Synthesis keeps the register file sealed. Without the seal it takes the
+lane registers' low bits, whose inputs are constant, as fixed, and cuts the
+trees back to the entries that a lane meets (about 1,700 cells in place of
+4,100). The testbench asserts at every lane port that the port returns the
+entry it is given at any address. A unit-level run of the register file
+gives each lane port addresses outside its own layers, and a scan capture
+run on the routed tile loads every entry into every lane operand register
+from such addresses.
 
 The register file synthesizes to about 4,100 cells at L = 4, most of them
 in the six 32-to-1 read trees of 24 bits. The trees are the tile's most

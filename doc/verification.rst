@@ -270,6 +270,8 @@ target                 runs
 ``make model-check``   the model's self-checks and ``model/make_cases.py --check``
 ``make xcheck``        ``tests/run_xcheck``, the four-state reset check below
 ``make scan-shift``    ``tests/run_scan_shift``, the scan shift at both levels
+``make scan-capture``  ``tests/run_scan_capture``, a scan capture of the lane
+                       read ports on the routed tile
 ``make rtl-equiv``     ``tests/run_rtl_equiv``, the working tree's RTL against
                        the RTL of a revision (HEAD unless named)
 =====================  ===========================================================
@@ -417,6 +419,43 @@ left in the build folder on commit 9f58e34, with the machine under load. With
 chain 1 listed as 1,530 flops long, the check failed and reported that its
 pattern arrives after 1,529 cycles, inverted, and without the top's final
 netlist it failed and named the missing file.
+
+Scan capture
+------------
+
+``tests/run_scan_capture`` checks that scan reaches every leg of the lane
+read trees. It takes the tile's final netlist and chain list, as the scan
+shift does, and ``tests/scan_capture_patterns.py`` writes one scan load a
+pattern. In each load the 32 register-file entries hold distinct values,
+each lane's address register holds an address outside its lane's layers,
+and the sequencer's multiply stage holds a row-0 Z slice (``multiply_valid``
+set, ``z`` set, ``first`` clear, every ``init`` bit set), so that one capture
+clock loads every lane's ``x_operand`` from its read port. ``x_operand`` is
+loaded with the complement of the value it should capture, and reset is
+released. The bench shifts the load in with ``scan_en`` high, gives one
+capture clock with ``scan_en`` low, shifts out and compares each lane's
+``x_operand`` with the entry that its address names, printing the lane, the
+address, the value seen and the entry that holds it for every miss.
+
+The chains' polarity is traced from the netlist, flop by flop, and checked
+first by a random shift through every chain. There are 64 patterns: 24 in
+which every lane reads each of the 24 addresses outside its layers once, 8
+with addresses inside them, and the same 32 again with every entry value
+complemented, so that each bit of each entry reaches each lane as 0 and as
+1. An unknown bit, a lane that never read some entry, a register of the load
+that the chain list lacks, a missing file or a time-out fails the check.
+
+On release 1.1's routed tile, whose lanes share one address register with
+the low bits tied to the lane number, the check failed with all 192 reads
+outside the lanes' layers missed and the 64 inside them correct, for
+example::
+
+    MISS pattern 17 lane 1 address 4 (outside own class): seen d17f64, the value of entry 5; entry 4 holds e8c2d2
+
+On the release 1.2 tile (four chains of 1,540 and 1,541 flops) it passed,
+192 and 64 reads correct, in 11 s. The check does not test how the
+sequencer loads the address registers, which the bench and ``lane_reach``
+cover in function, and it runs at L = 4 only.
 
 Coverage and mutants
 --------------------
