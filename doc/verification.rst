@@ -452,10 +452,10 @@ example::
 
     MISS pattern 17 lane 1 address 4 (outside own class): seen d17f64, the value of entry 5; entry 4 holds e8c2d2
 
-On the release 1.2 tile (four chains of 1,540 and 1,541 flops) it passed,
-192 and 64 reads correct, in 11 s. The check does not test how the
-sequencer loads the address registers, which the bench and ``lane_reach``
-cover in function, and it runs at L = 4 only.
+In the release 1.2 run (commit f0224b0), on the tile's four chains of
+1,540 and 1,541 flops, it passed with 192 and 64 reads correct in 10 s. The check does not test how the
+sequencer loads the address registers, which only the bench and
+``lane_reach`` exercise, and it runs at L = 4 only.
 
 Coverage and mutants
 --------------------

@@ -32,16 +32,21 @@ a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a    
 159c8f5  det_tile   whole sign-off, full     +31.7     0       +9.5 ps   0         0      5,570 µm²     ``regfile.rst``
                     read ports
 638221f  vaasa_det  whole sign-off, record   +9.1      0       +4.0 ps   0         0      2,662 µm²     ``regfile.rst``
-80385f4  det_tile   release 1.1 run: OPEN    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release.rst``
+80385f4  det_tile   release 1.1 run: OPEN    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
                     (die area)
-80385f4  vaasa_det  release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release.rst``
+80385f4  vaasa_det  release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
                     (die area, levels)
-80385f4  both       flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release.rst``
-61d27af  det_tile   release 1.1 sign-off:    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release.rst``
+80385f4  both       flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
+61d27af  det_tile   release 1.1 sign-off:    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
                     PASS
-61d27af  vaasa_det  release 1.1 sign-off:    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release.rst``
+61d27af  vaasa_det  release 1.1 sign-off:    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
                     PASS
-61d27af  both       flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release.rst``
+61d27af  both       flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
+8c41a1d  vaasa_det  sign-off, slack,          +9.9      0       +6.1 ps   n/a       n/a    n/a           ``address.rst``
+                    electrical, clocks
+f0224b0  det_tile   release 1.2 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
+f0224b0  vaasa_det  release 1.2 run: PASS    +9.9      0       +6.1 ps   0         0      2,710 µm²     ``release.rst``
+f0224b0  both       flat timing, release     +7.8      0       +7.3 ps   n/a       n/a    n/a           ``release.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -53,7 +53,7 @@ that keeps mirrored copies on track, the two nearest outlines at about
 111.456 × 82.08 µm, 9,148.3 µm² against release 1.0's 8,976.6 µm², and
 the top follows at 491.824 × 251.16 µm (123,526.5 µm² against 122,254.9).
 Both die-area goals stood in ``signoff/pending`` with that reason until the
-specification took these outlines (``runs/release.rst``).
+specification took these outlines (``runs/release-1.1.rst``).
 
 Placement of the register file
 ------------------------------
