@@ -66,9 +66,9 @@ lanes' layers missed and the 64 inside them correct::
     MISS pattern 17 lane 1 address 4 (outside own class): seen d17f64, the value of entry 5; entry 4 holds e8c2d2
     FAIL  scan capture: 64 patterns, 192 lane reads outside own class (192 missed), 64 inside (0 missed), 0 unknown bits, simulator exit 0 after 9 s
 
-On the release 1.2 tile every lane port loaded every entry::
+In the release 1.2 run every lane port loaded every entry::
 
-    PASS  scan capture: 64 patterns, 192 lane reads outside own class (0 missed), 64 inside (0 missed), 0 unknown bits, 11 s
+    PASS  scan capture: 64 patterns, 192 lane reads outside own class (0 missed), 64 inside (0 missed), 0 unknown bits, 8 s
 
 Tile layout
 -----------
@@ -112,8 +112,8 @@ Top layout and hold
 The top's RTL and its flow settings did not change, but its layout follows
 the tile's new views. Its first build missed hold after detailed routing:
 the flow's final report read func FF hold −7.6 ps on 17 observation-port
-registers (``u_parser.in_data_q``) and shift FF −0.6 ps, although global
-route had left them at +2.8 ps::
+registers (``u_parser.in_data_q``) and shift FF −0.6 ps, although the
+global-route stage had reported its worst fast hold at +2.8 ps::
 
     Startpoint: obs_data[17] (input port clocked by core_clk)
     Endpoint: u_parser.in_data_q[17]$_DFF_P_
@@ -124,16 +124,18 @@ route had left them at +2.8 ps::
 
 Those registers' clock arrives 36 ps after the mean arrival from which the
 observation inputs' budget counts, so every path into them is padded by
-hold buffers, and the estimates of global route had put their clock a few
-picoseconds earlier than the routed tree does. The top's route stage now
+hold buffers. The global-route stage judged them in its own session, after
+incremental routing; the same database read again in a fresh session
+gave −10.2 ps on this path, so that stage's report had been optimistic by
+at least 13 ps there. We did not find why the two sessions differ. The top's route stage now
 repairs hold on the extracted wires after detailed routing, in func and in
 shift, up to a margin of 5 ps, on the ends below that margin only. It added
 21 hold buffers in func and none in shift, and the flow's final report then
 read func FF hold +5.3 ps and shift FF +7.3 ps. In shift, where scan_en is
 free, the repair also found 1,032 pins at or over its own slew and load
-limits and buffered 55 nets. We did not list those pins. A first try that padded every
-end under the margin, as the repair does by default, added 1,592 buffers
-for the same result and was not kept.
+limits and buffered 55 nets. We did not list those pins. A first try that
+padded every end under the margin, as the repair does by default, added
+1,592 buffers for about the same hold and was not kept.
 
 Closure
 -------
@@ -150,7 +152,7 @@ figure                                          release 1.1          release 1.2
 ==============================================  ===================  ===================
 tile cells, synthesized and placed              30,620 and 36,050    30,860 and 36,256
 tile flops                                      6,146                6,163
-block cells, synthesized and placed             252,994 and 306,879  255,052 and 308,849
+block cells, synthesized and placed             253,215 and 306,879  255,137 and 308,849
 tile scan chains                                1,536 and 1,537      1,540 and 1,541
 top scan chains through the tiles               1,540 and 1,541      1,544 and 1,545
 tile utilization after routing                  64.2%                64.4%
