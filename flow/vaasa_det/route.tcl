@@ -13,9 +13,9 @@ pnr_extraction_rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Hold on extracted wires
-# The estimates of global route can put the clock of the observation port
-# registers up to 10 ps early against the routed tree, so the ends that
-# routing leaves short of hold are padded here, in both modes.
+# Global route's own report read hold into the observation port registers
+# at least 13 ps better than the routed layout does, so the ends that
+# routing leaves short of the margin are padded here, in both modes.
 set route_args [list -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7]
 pnr_repair_routed 0 $routed_hold_margin {-skip_vt_swap} $route_args 1
 unset_case_analysis [get_ports $scan_enable]
