@@ -112,7 +112,8 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of commit f0224b0 with an empty ``HOME``
 passed its 15 steps in 1,247 s, beside the release run on the same
-machine. The new step is ``scan-capture`` (9 s).
+machine. The new step is ``scan-capture`` (9 s). Once the records had
+landed, the same run on commit e1a83db passed 15 of 15 in 1,276 s.
 
 Not checked
 -----------
