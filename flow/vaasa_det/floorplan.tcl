@@ -182,28 +182,133 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Ports
+# Every pin has a fixed place, computed here from the floorplan, so that the
+# block's pins stay put from release to release. Buses lie in bit order on
+# consecutive tracks of one layer. The rules are derived in the floorplan
+# document, section Ports.
+proc tracks {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set direction [[[ord::get_db_tech] findLayer $layer] getDirection]
+  if {$direction eq "HORIZONTAL"} {
+    set coordinates [$grid getGridY]
+  } else {
+    set coordinates [$grid getGridX]
+  }
+  lmap coordinate $coordinates {ord::dbu_to_microns $coordinate}
+}
+
+# Index of the track nearest to a coordinate
+proc nearest_track {coordinates target} {
+  set best 0
+  set index 0
+  foreach coordinate $coordinates {
+    if {abs($coordinate - $target) < abs([lindex $coordinates $best] - $target)} {
+      set best $index
+    }
+    incr index
+  }
+  return $best
+}
+
+proc bus_ports {pattern {first ""} {last ""}} {
+  set ports {}
+  if {$first ne ""} {
+    lappend ports $first
+  }
+  set width [llength [get_ports $pattern]]
+  set base [string range $pattern 0 end-3]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend ports "$base\[$bit\]"
+  }
+  if {$last ne ""} {
+    lappend ports $last
+  }
+  return $ports
+}
+
+proc bits {base first last} {
+  set ports {}
+  for {set bit $first} {$bit <= $last} {incr bit} {
+    lappend ports "$base\[$bit\]"
+  }
+  return $ports
+}
+
+# Places ports on an east or west edge, the first port on track index
+# first_track and each next one a track further south.
+set placed_ports {}
+proc place_edge_ports {edge ports first_track} {
+  global die_width pin_hor_layer placed_ports
+  set coordinates [tracks $pin_hor_layer]
+  set x [expr {$edge eq "west" ? 0 : $die_width}]
+  set index $first_track
+  foreach port $ports {
+    if {$index < 0 || $index >= [llength $coordinates]} {
+      error "floorplan: no $pin_hor_layer track left for $port"
+    }
+    place_pin -pin_name $port -layer $pin_hor_layer -location [list $x [lindex $coordinates $index]] \
+      -force_to_die_boundary
+    lappend placed_ports $port
+    incr index -1
+  }
+}
+
+# West and east edges
+# On both edges the bits run from north to south, inside the spine's height.
+# core_clk sits on the spine's centre line, where the clock trunk runs east,
+# with free tracks on either side. The observation bus lies just north of it
+# and rst_n and scan_en just south, beside the registers that they feed. The
+# scan pins of the north row's tiles (chains 0 to 15) are at the spine's
+# north end, and those of the south row and the top's own chains (16 to 35)
+# at its south end, each group nearest to the tiles that its chains enter.
+set edge_tracks [tracks $pin_hor_layer]
+set clock_track [nearest_track $edge_tracks $spine_centre]
+set clear [expr {round($clock_pin_clearance / ([lindex $edge_tracks 1] - [lindex $edge_tracks 0]))}]
+set north_track [expr {[nearest_track $edge_tracks [expr {$north_row_bottom - $scan_pin_inset}]]}]
+set south_track [expr {[nearest_track $edge_tracks [expr {$south_row_top + $scan_pin_inset}]]}]
+set scan_chains_north 16
+set scan_port_count [llength [get_ports {scan_in[*]}]]
+
+set obs_ports [bus_ports {obs_data[*]} obs_valid obs_ready]
+place_edge_ports west [list core_clk] $clock_track
+place_edge_ports west $obs_ports [expr {$clock_track + $clear + [llength $obs_ports]}]
+place_edge_ports west {rst_n scan_en} [expr {$clock_track - $clear - 1}]
+place_edge_ports west [bits scan_in 0 [expr {$scan_chains_north - 1}]] $north_track
+place_edge_ports west [bits scan_in $scan_chains_north [expr {$scan_port_count - 1}]] \
+  [expr {$south_track + $scan_port_count - $scan_chains_north - 1}]
+
+# The soft output bus is centred on the spine's centre line, where the
+# collector's output registers are placed.
+set soft_ports [bus_ports {soft_data[*]} soft_valid soft_ready]
+place_edge_ports east $soft_ports [expr {$clock_track + [llength $soft_ports] / 2}]
+place_edge_ports east [bits scan_out 0 [expr {$scan_chains_north - 1}]] $north_track
+place_edge_ports east [bits scan_out $scan_chains_north [expr {$scan_port_count - 1}]] \
+  [expr {$south_track + $scan_port_count - $scan_chains_north - 1}]
+
+# North edge
 # chan_* go in bus order on consecutive tracks just west of the die centre,
 # above the channel between columns 1 and 2, so the H write path runs
 # straight down that channel to the H sets.
-set chan_ports [list chan_valid]
-for {set bit 0} {$bit < [llength [get_ports {chan_data[*]}]]} {incr bit} {
-  lappend chan_ports "chan_data\[$bit\]"
-}
-lappend chan_ports chan_ready
+set chan_ports [bus_ports {chan_data[*]} chan_valid chan_ready]
 set channel_centre [expr {$row_start + $column_pitch + $tile_width + $tile_channel / 2.0}]
 set track_pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_ver_layer] getPitch]]
 set pin_pitch [expr {max(1, int($chan_pin_span / ([llength $chan_ports] * $track_pitch))) * $track_pitch}]
 set x [expr {$channel_centre - [llength $chan_ports] * $pin_pitch}]
 foreach port $chan_ports {
   place_pin -pin_name $port -layer $pin_ver_layer -location [list $x $die_height] -force_to_die_boundary
+  lappend placed_ports $port
   set x [expr {$x + $pin_pitch}]
 }
 
-set west_ports [get_ports {core_clk rst_n obs_valid obs_data[*] obs_ready scan_en scan_in[*]}]
-set east_ports [get_ports {soft_valid soft_data[*] soft_ready scan_out[*]}]
-set spine_span [format "%.3f-%.3f" $south_row_top $north_row_bottom]
-set_io_pin_constraint -region left:$spine_span -pin_names $west_ports
-set_io_pin_constraint -region right:$spine_span -pin_names $east_ports
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+# Every signal port must have been placed by a rule above, and only once.
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  lappend signal_ports [$bterm getName]
+}
+set placed_names [lmap port $placed_ports {string map {\\ ""} $port}]
+if {[lsort $placed_names] ne [lsort $signal_ports]} {
+  error "floorplan: ports placed and ports of the design differ"
+}
 
 save_stage floorplan

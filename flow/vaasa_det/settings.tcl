@@ -35,6 +35,8 @@ set tap_distance 25
 set pin_hor_layer M4
 set pin_ver_layer M5
 set chan_pin_span 6.0
+set clock_pin_clearance 1.0
+set scan_pin_inset 2.0
 
 # Power grid
 set strap_width(M5) 0.12
@@ -62,6 +64,8 @@ set scan_exclude {u_scan_in_pipe.* u_scan_out_pipe.* u_reset.u_sync.*}
 
 # Placement
 set place_density 0.45
+set port_cell_reach 30.0
+set port_cell_gap 0.054
 set max_utilization_pct 60
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
