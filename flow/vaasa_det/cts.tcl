@@ -58,6 +58,22 @@ proc ungated {net} {
   return 1
 }
 
+# SRAM buffers are not hung on a net that clocks a tile, whose load the
+# tree builder balanced against the tile's insertion delay. With them on
+# such nets, flat timing's port reference, which counts the tiles'
+# registers, came 16 ps after the top's own. Kept off, they load register
+# nets instead, the top's registers come 7 ps later on average, and the two
+# references lie 6 ps apart.
+proc clocks_tile {net} {
+  global tile_master
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+      return 1
+    }
+  }
+  return 0
+}
+
 estimate_parasitics -placement
 set clock_root [[$block findBTerm core_clk] getNet]
 set taps {}
@@ -65,6 +81,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^clkbuf} [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || ![ungated $net]} continue
+  if {[clocks_tile $net]} continue
   set box [$inst getBBox]
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
   lappend taps [list [expr {([$box xMin] + [$box xMax]) / 2}] \
