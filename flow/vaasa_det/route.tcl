@@ -12,6 +12,143 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 pnr_extraction_rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# Port hold trim
+# Hold repair before routing reads the clock of the input port registers
+# about 17 ps later at the fast corner than the extracted layout does, so
+# their paths leave routing with twice the hold margin, paid for in setup at
+# the slow corner. On each path between an input port's buffer and its
+# register, every hold buffer from the register back is swapped for the
+# buffer of no greater width that gives the most setup, and then removed
+# where the path can spare its delay, as long as the path keeps the routed
+# hold margin. The changed nets are routed again.
+pnr_extract
+set block [ord::get_db_block]
+set trim_masters {}
+foreach name $hold_trim_masters {
+  lappend trim_masters [[ord::get_db] findMaster $name]
+}
+
+proc port_chain {bterm} {
+  set buffers {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+      return [list $buffers $load]
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return {}
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return {}
+}
+
+# An instance name as a pattern that matches only itself
+proc literal {name} {
+  string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
+
+# Slack of the worst path to a pin, empty where no path is timed
+proc path_slack {pin min_max corner} {
+  set path [find_timing_paths -to $pin -path_delay $min_max -corner $corner]
+  if {$path eq ""} {
+    return ""
+  }
+  get_property $path slack
+}
+
+set trimmed {}
+set removed {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set chain [port_chain $bterm]
+  if {$chain eq ""} continue
+  lassign $chain buffers end
+  set pin [get_pins [literal [[$end getInst] getName]]/D]
+  if {[path_slack $pin min fast] eq "" || [path_slack $pin max slow] eq ""} continue
+  foreach inst [lreverse $buffers] {
+    if {[$inst isDoNotTouch]} continue
+    set original [$inst getMaster]
+    set best $original
+    set best_setup [path_slack $pin max slow]
+    foreach master $trim_masters {
+      if {$master eq $original || [$master getWidth] > [$original getWidth]} continue
+      replace_cell [literal [$inst getName]] [$master getName]
+      set setup [path_slack $pin max slow]
+      if {[path_slack $pin min fast] >= $routed_hold_margin && $setup > $best_setup} {
+        set best $master
+        set best_setup $setup
+      }
+    }
+    replace_cell [literal [$inst getName]] [$best getName]
+    if {$best ne $original} {
+      lappend trimmed $inst
+    }
+  }
+
+  # Buffers whose fast-corner delay the path can spare
+  set hold [path_slack $pin min fast]
+  foreach inst [lreverse $buffers] {
+    if {[$inst isDoNotTouch]} continue
+    set name [literal [$inst getName]]
+    set delay 0
+    foreach edge {rise fall} {
+      set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] \
+        - [get_property [get_pins $name/A] arrival_min_$edge])}]
+    }
+    if {$hold - $delay - $hold_trim_guard < $routed_hold_margin} break
+    set hold [expr {$hold - $delay}]
+    lappend removed $inst
+  }
+}
+
+# The nets that join a removed buffer's driver to its loads are routed
+# again with the nets of the swapped buffers.
+set reroute {}
+foreach inst $trimmed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend reroute [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+}
+set removed_names {}
+foreach inst $removed {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend reroute [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  lappend removed_names [$inst getName]
+}
+set trimmed [lmap inst $trimmed {expr {$inst in $removed ? [continue] : $inst}}]
+puts "route: on input port paths, [llength $trimmed] hold buffers swapped for faster ones\
+  and [llength $removed_names] removed"
+
+if {[llength $reroute]} {
+  global_route -start_incremental
+  if {[llength $removed_names]} {
+    remove_buffers {*}$removed_names
+  }
+  foreach entry $reroute {
+    lassign $entry inst pin
+    if {[lsearch -exact $removed $inst] >= 0} continue
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+}
+
 # Hold on extracted wires
 # Global route's own report read hold into the observation port registers
 # at least 13 ps better than the routed layout does, so the ends that

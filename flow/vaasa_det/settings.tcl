@@ -91,11 +91,20 @@ set sram_clock_tolerance 15
 # setup up to 2.4 ps worse, and routing took up to 4 ps of hold from the
 # global routes. Flat timing moves the port reference later by the tiles'
 # registers, which took about 7 ps from the input paths. Hold repair may
-# pad up to 40% of the cells, over its default limit of 20%.
+# pad up to 40% of the cells, over its default limit of 20%. On routed
+# wires, repair and the port hold trim keep the same 8 ps, of which
+# sign-off read up to 2.2 ps less on the trimmed port paths.
 set hold_margin 8
 set setup_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 8
 set hold_buffer_percent 40
+set hold_trim_guard 2
+set hold_trim_masters {}
+foreach flavour $vt_flavours {
+  foreach size {2 3 4} {
+    lappend hold_trim_masters BUFx${size}_ASAP7_75t_$flavour
+  }
+}
 
 # Routing
 set global_route_adjustment 0.3
