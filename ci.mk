@@ -17,7 +17,7 @@ signoff-function-vaasa_det:
 signoff-function:
 	$(MAKE) -j 2 signoff-function-vaasa_det signoff-function-det_tile
 
-flow-ci: gds-det_tile views-det_tile check-det_tile gds-vaasa_det check-vaasa_det ir-vaasa_det
+flow-ci: gds-det_tile views-det_tile check-det_tile gds-vaasa_det check-vaasa_det pins-vaasa_det ir-vaasa_det
 
 gate-det_tile: $(TILE)/final.odb
 	DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR) scripts/flow_gate.tcl > $(TILE)/gate.log 2>&1 || { grep flow_gate $(TILE)/gate.log; tail -5 $(TILE)/gate.log; exit 1; }
@@ -69,7 +69,7 @@ signoff-det_tile signoff-vaasa_det: signoff-%:
 
 # The floorplan checks judge the placed layouts, which their ranges are for.
 floorplan-det_tile: check-det_tile
-floorplan-vaasa_det: check-vaasa_det
+floorplan-vaasa_det: check-vaasa_det pins-vaasa_det
 
 slvt-det_tile:
 	scripts/slvt_share $(TILE)/final.def

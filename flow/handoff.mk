@@ -140,7 +140,7 @@ $(READBACK)/det_tile_pin_table.txt: $(HANDOFF)/det_tile/det_tile.lef $(HANDOFF_T
 $(READBACK)/vaasa_det_pin_table.txt: $(HANDOFF)/vaasa_det/vaasa_det.lef $(HANDOFF_TOP)/final.def doc/integration.rst \
 		scripts/pin_table
 	@mkdir -p $(@D)
-	@$(call readback,vaasa_det_pin_table,scripts/pin_table --def $(HANDOFF_TOP)/final.def --lef $< --spans \
+	@$(call readback,vaasa_det_pin_table,scripts/pin_table --def $(HANDOFF_TOP)/final.def --lef $< --pins \
 		--name vaasa_det --update doc/integration.rst --check)
 
 READBACK_CHECKS := det_tile_lef det_tile_gds $(foreach corner,$(HANDOFF_CORNERS),det_tile_lib_$(corner)) \

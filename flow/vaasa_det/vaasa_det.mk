@@ -130,7 +130,7 @@ runs/vaasa_det_placed.png: $(call stamps,$(TOP)/place.odb $(TOP_FLOW_DIR)/pictur
 	$(call timed,picture,PICTURE=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) $(TOP_FLOW_DIR)/picture.tcl)
 
 .PHONY: synth-vaasa_det floorplan-vaasa_det place-vaasa_det cts-vaasa_det route-vaasa_det \
-	gds-vaasa_det ir-vaasa_det ir-final-vaasa_det picture-vaasa_det check-vaasa_det
+	gds-vaasa_det ir-vaasa_det ir-final-vaasa_det picture-vaasa_det check-vaasa_det pins-vaasa_det
 synth-vaasa_det: $(TOP)/synth.v
 floorplan-vaasa_det: $(TOP)/pdn.odb
 place-vaasa_det: $(TOP)/place.odb
@@ -146,6 +146,17 @@ CHECK_DEF ?= $(TOP)/place.def
 check-vaasa_det: $(TOP)/place.odb
 	DEF=$(CHECK_DEF) $(TOP_OPENROAD) scripts/check_floorplan_top.tcl > $(TOP)/check_floorplan.log 2>&1; \
 		status=$$?; grep -E '^(FAIL|channel|utilization|chains|check_floorplan_top)' $(TOP)/check_floorplan.log; exit $$status
+
+# The routed top's pins against the table in the integration notes, which
+# fixes them from release to release, and the check itself against a copy
+# with one pin a track away. The stream ports' registers stay at their pins.
+PORT_REGISTER_REACH := 15
+pins-vaasa_det: $(TOP)/final.odb
+	scripts/pin_table --def $(TOP)/final.def --pins --name vaasa_det --update doc/integration.rst --check
+	tests/run_pin_check $(TOP)/final.def $(TOP)/pin_check
+	scripts/port_distance $(TOP)/final.def --ports '^(obs_|chan_|soft_|rst_n$$)' \
+		--limit $(PORT_REGISTER_REACH) > $(TOP)/port_distance.txt; status=$$?; \
+		grep -E '^(FAIL|PASS|[a-z_]+: )' $(TOP)/port_distance.txt; exit $$status
 
 $(TOP)/cell_counts.txt: $(TOP)/synth.v
 CELL_REPORTS += $(TOP)/cell_counts.txt
