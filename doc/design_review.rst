@@ -8,7 +8,9 @@ a case could show was reported. A second reading of the plan added cases
 ports at L = 2 and 4 did not span all 32 entries as the architecture fixes
 them; its fix is the RTL change of release 1.1. Case 19 was found in
 release 1.1's tile netlist, where scan could not reach most legs of the
-lane read trees; its fix is the RTL change of release 1.2. The table keeps each finding, the fix that is now in the
+lane read trees; its fix is the RTL change of release 1.2. Case 20 was
+found in the hand-off of release 1.2, whose top pins moved between
+releases; its fix is the fixed pin plan of release 1.3. The table keeps each finding, the fix that is now in the
 specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
 
@@ -57,4 +59,9 @@ their plusargs, as in the verification plan.
      register and bits 1:0 of lane 1's address were tied to 01,             address it gave before                                          port loads every entry from addresses outside its
      so three quarters of each lane tree's legs were                                                                                        lane's layers)
      untestable under stuck-at test
+20   an SoC route drawn to obs_data[17] on release 1.1's LEF     high      every top pin is placed by name at a place computed from the    ``make pins-vaasa_det`` in the floorplan step of
+     misses the pin on release 1.2's, because the pin placer                floorplan, each bus in bit order on consecutive tracks, the     ``make signoff`` and in CI (every pin of the routed
+     put the west and east pins afresh in each run (up to                   port registers at their pins, and the integration notes list   top against the notes, a copy with one pin a track
+     9.8 um apart); the first hand-off of release 1.2 failed                every pin; a later move needs a written reason                  away must fail, registers within 15 um of their
+     on the stale pin table                                                                                                                 pins), hand-off readback against the LEF
 ===  ==========================================================  ========  ==============================================================  ==================================================

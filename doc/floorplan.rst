@@ -10,7 +10,7 @@ the tile's spine edge, so the north row is placed as drawn (R0) and the south
 row mirrored about the x axis (MX), which keeps the pin order along x.
 
 All positions below are in um, lower left corners, as the floorplan script
-places them for the tile outline of 112.32 x 79.92 um. The script reads the
+places them for the tile outline of 111.456 x 82.08 um. The script reads the
 tile's size from its abstract and derives everything else from it, so the
 numbers move with the tile.
 
@@ -24,8 +24,8 @@ utilization after routing that needs about 9,000 um². The long side faces the
 spine because two rows of tiles standing the other way would be taller than
 half the width of four columns, and no 2:1 top could hold them.
 
-The tile's core is 2,040 sites by 288 rows (110.16 x 77.76 um) with a 1.08 um
-margin all round, which gives 112.32 x 79.92 um. Both sides are multiples of
+The tile's core is 2,024 sites by 296 rows (109.296 x 79.92 um) with a 1.08 um
+margin all round, which gives 111.456 x 82.08 um. Both sides are multiples of
 the site, the row and the M4 and M5 track pitches, so mirrored copies at the
 top keep their pins on tracks. The tile routes on M1 to M5, has M4 and M5
 supply straps, and its supply pins are its M5 straps.
@@ -42,12 +42,12 @@ item                   um      note
 die margin             5       port buffers between the die edge and the tiles
 tile channel           12      the specification's largest plain channel
 spine                  77      42 um upright SRAMs, 17.5 um above and below
-die width              495.28  2 x 5 + 4 x 112.32 + 3 x 12
-die height             246.84  2 x 5 + 2 x 79.92 + 77
+die width              491.82  2 x 5 + 4 x 111.456 + 3 x 12
+die height             251.16  2 x 5 + 2 x 82.08 + 77
 core                   1.08    inset from the die, snapped to rows and sites
 =====================  ======  ==============================================
 
-The die is 495.28 x 246.84 um (2.01:1) and the core 493.07 x 244.62 um. The
+The die is 491.824 x 251.16 um (1.96:1) and the core 489.618 x 248.94 um. The
 tile origins stay on the 0.048 um M5 track pitch. The column pitch is the
 tile width plus the channel, rounded down to that pitch, so a channel can come
 out narrower than 12 um but never wider.
@@ -60,15 +60,15 @@ from the feeder's register bank to every tile's port register.
 =========  ===========  ===========  ===========
 column     x            north row y  south row y
 =========  ===========  ===========  ===========
-0          4.992        161.92       5.00
-1          129.312      161.92       5.00
-2          253.632      161.92       5.00
-3          377.952      161.92       5.00
+0          4.992        164.08       5.00
+1          128.448      164.08       5.00
+2          251.904      164.08       5.00
+3          375.360      164.08       5.00
 =========  ===========  ===========  ===========
 
 Tile t is in column t mod 4, in the north row for t < 4. The spine runs from
-y = 84.92 to 161.92 and its centre line, on which every SRAM is centred, is at
-y = 123.42.
+y = 87.08 to 164.08 and its centre line, on which every SRAM is centred, is at
+y = 125.58.
 
 Spine
 -----
@@ -110,28 +110,28 @@ The groups are anchored as follows:
 =====================  ==================  =======  =======  ===========
 instance               macro               x        y        orientation
 =====================  ==================  =======  =======  ===========
-u_resid_0.u_mem        fakeregfile_128x64  51.792   106.656  R0
-u_resid_4.u_mem        fakeregfile_128x64  62.152   106.656  MY
-u_obs_0_0.u_mem        fakeram_256x64      78.872   102.432  MY
-u_obs_0_1.u_mem        fakeram_256x64      105.592  102.432  R0
-u_obs_1_0.u_mem        fakeram_256x64      124.312  102.432  MY
-u_obs_1_1.u_mem        fakeram_256x64      151.032  102.432  R0
-u_resid_1.u_mem        fakeregfile_128x64  176.112  106.656  R0
-u_resid_5.u_mem        fakeregfile_128x64  186.472  106.656  MY
-u_hset_0_2.u_mem       fakeram7_256x32     204.560  102.432  MY
-u_hset_0_1.u_mem       fakeram7_256x32     218.920  102.432  MY
-u_hset_0_0.u_mem       fakeram7_256x32     233.280  102.432  MY
-u_hset_1_0.u_mem       fakeram7_256x32     253.640  102.432  R0
-u_hset_1_1.u_mem       fakeram7_256x32     268.000  102.432  R0
-u_hset_1_2.u_mem       fakeram7_256x32     282.360  102.432  R0
-u_resid_2.u_mem        fakeregfile_128x64  300.432  106.656  R0
-u_resid_6.u_mem        fakeregfile_128x64  310.792  106.656  MY
-u_resid_3.u_mem        fakeregfile_128x64  424.752  106.656  R0
-u_resid_7.u_mem        fakeregfile_128x64  435.112  106.656  MY
+u_resid_0.u_mem        fakeregfile_128x64  51.360   108.816  R0
+u_resid_4.u_mem        fakeregfile_128x64  61.720   108.816  MY
+u_obs_0_0.u_mem        fakeram_256x64      78.008   104.592  MY
+u_obs_0_1.u_mem        fakeram_256x64      104.728  104.592  R0
+u_obs_1_0.u_mem        fakeram_256x64      123.448  104.592  MY
+u_obs_1_1.u_mem        fakeram_256x64      150.168  104.592  R0
+u_resid_1.u_mem        fakeregfile_128x64  174.816  108.816  R0
+u_resid_5.u_mem        fakeregfile_128x64  185.176  108.816  MY
+u_hset_0_2.u_mem       fakeram7_256x32     202.832  104.592  MY
+u_hset_0_1.u_mem       fakeram7_256x32     217.192  104.592  MY
+u_hset_0_0.u_mem       fakeram7_256x32     231.552  104.592  MY
+u_hset_1_0.u_mem       fakeram7_256x32     251.912  104.592  R0
+u_hset_1_1.u_mem       fakeram7_256x32     266.272  104.592  R0
+u_hset_1_2.u_mem       fakeram7_256x32     280.632  104.592  R0
+u_resid_2.u_mem        fakeregfile_128x64  298.272  108.816  R0
+u_resid_6.u_mem        fakeregfile_128x64  308.632  108.816  MY
+u_resid_3.u_mem        fakeregfile_128x64  421.728  108.816  R0
+u_resid_7.u_mem        fakeregfile_128x64  432.088  108.816  MY
 =====================  ==================  =======  =======  ===========
 
-That leaves 8.36 um in front of the east-facing residual macro of column 0 and
-the west-facing one of column 1, about 9.7 um on either side of the H group,
+That leaves 7.93 um in front of the east-facing residual macro of column 0 and
+the west-facing one of column 1, about 9.3 um on either side of the H group,
 and about 50 um at each end of the spine for the parser and for the output
 collector. Rows are cut 1 um around every macro and tile, so no cell sits
 against one, and the rows beside the macros get taps of their own.
@@ -139,19 +139,66 @@ against one, and the rows beside the macros get taps of their own.
 Ports
 -----
 
-=============  ====================================  =====================
-edge           ports                                 span
-=============  ====================================  =====================
-west           obs_*, core_clk, rst_n, scan_en,      the spine, y 84.92 to
-               scan_in                               161.92, on M4
-north          chan_*                                x 244.5 to 247.6, M5
-east           soft_*, scan_out                      the spine, on M4
-=============  ====================================  =====================
+Every top pin has a fixed place that the floorplan script computes from the
+floorplan, and no pin placer runs. The block's LEF therefore keeps its pins
+from release to release, and the SoC routes to them once. The edges are the
+specification's: obs_*, core_clk, rst_n, scan_en and scan_in on the west,
+chan_* on the west half of the north edge, soft_* and scan_out on the east.
+Each group below lies in the order given on consecutive tracks of one layer,
+M4 on the west and east edges and M5 on the north edge, both at a 0.048 um
+pitch, so the bits of a bus follow each other. On the west and east edges
+the order runs from north to south.
 
-The chan ports sit in bus order on consecutive M5 tracks, just west of the die
-centre above the channel between columns 1 and 2 (x 241.63 to 253.63), so
-the H write path runs straight down that channel to the H sets. The west and
-east ports stay within the spine's height, where their registers are.
+===============================  =====  =====================  =================================
+pins                             edge   centres (um)           rule
+===============================  =====  =====================  =================================
+scan_in[0:15]                    west   y 162.060 to 161.340   from the track nearest 2 um below
+                                                               the north row
+obs_valid, obs_data[0:63],       west   y 129.756 to 126.636   ends 22 tracks above core_clk
+obs_ready
+core_clk                         west   y 125.580              the track nearest the spine's
+                                                               centre line
+rst_n, scan_en                   west   y 124.524, 124.476     from 22 tracks below core_clk
+scan_in[16:35]                   west   y 90.012 to 89.100     ends on the track nearest 2 um
+                                                               above the south row
+chan_valid, chan_data[0:63],     north  x 242.748 to 245.868   ends at the centre line of the
+chan_ready                                                     channel between columns 1 and 2
+scan_out[0:15]                   east   y 162.060 to 161.340   as scan_in[0:15]
+soft_valid, soft_data[0:47],     east   y 126.780 to 124.428   centred on the spine's centre
+soft_ready                                                     line
+scan_out[16:35]                  east   y 90.012 to 89.100     as scan_in[16:35]
+===============================  =====  =====================  =================================
+
+The rules follow the data flow:
+
+- The clock tree starts at core_clk, and its trunk runs east along the
+  spine's centre line, so the clock pin sits on that line. The 21 tracks
+  (1 um) left free on either side keep every signal pin away from it.
+- The parser is at the west end of the spine, and its port registers are
+  placed at the observation pins, which lie just north of the clock pin.
+  rst_n and scan_en lie just south of it, next to the reset synchronizer and
+  the root of the scan_en buffer tree.
+- Chains 0 to 15 belong to the north row's tiles and chains 16 to 31 to the
+  south row's. The scan pipeline stages next to the pins run along the
+  spine's edge on the side of their tiles, so each group of scan pins sits
+  at that end of the spine, 2 um inside it. The top's own chains 32 to 35
+  follow the south row's chains in chain order. Their first and last flops
+  lie anywhere across the spine's height, up to 129 um from their pins,
+  which the 10 ns of the shift mode covers.
+- The output collector is at the east end of the spine, and its output
+  registers are placed at the soft pins, centred on the spine.
+- The chan pins stand above the channel between columns 1 and 2, so the H
+  write path runs straight down that channel to the H sets.
+
+The port registers are placed at their pins. Global placement starts with
+each port's buffer and the register straight behind it on the free site
+nearest to its pin, buffers first and ports from north to south, and holds
+them there while the placer runs. Later steps may move them only to
+legalize. On the routed top the registers behind the stream ports lie
+2.3 to 11.1 um from their pins. ``make pins-vaasa_det`` fails where one is
+over 15 um away, and fails on any pin that differs from the table in the
+integration notes, which lists every pin. A pin that moves in a later
+release needs a written reason there.
 
 Layers
 ------
@@ -219,8 +266,8 @@ The routed top reads more than the placed one because of its hold, repair
 and clock buffers, at the default activity.
 
 Each rail is worst in the row that lies farther from its bumps. The VDD bump
-rows run from y = 12.5 to 212.5, which leaves the north row's top edge 29 um
-beyond the last one, and the VSS rows run from 37.5 to 237.5, which leaves
+rows run from y = 12.5 to 212.5, which leaves the north row's top edge 33.7
+um beyond the last one, and the VSS rows run from 37.5 to 237.5, which leaves
 the south row's bottom edge 32.5 um before the first. The south-west tile is
 also west of the first VSS bump column.
 
@@ -281,11 +328,17 @@ three times from the measured arrival, until the SRAM clock lands within
 write path several hundred ps of setup. A larger lead would cost hold on
 the read path at the slow corner, where the SRAM's fixed clock-to-output
 time no longer covers it. Only nets behind buffers alone qualify, because
-the SRAMs run on the free clock.
+the SRAMs run on the free clock, and no net that clocks a tile. With SRAM
+buffers on the tiles' nets, flat timing's port reference, which counts the
+tiles' registers, came 16 ps after the top's own. Kept off them, the SRAM
+buffers load register nets, the top's registers come 7 ps later on average,
+and the two references lie 6 ps apart.
 
 With the SRAM clocked about as early as its nearest register instead, the
 top needed 10,714 hold buffers, 4,660 of them at SRAM inputs. With the
-early taps it needs none there.
+early taps it needed none there up to release 1.2. With the fixed pins,
+fewer nets qualify, six SRAMs land 23 to 57 ps off their 100 ps lead, and
+55 hold buffers pad SRAM inputs.
 
 After the tree the constraints are read again with ``::clock_tree_built``
 set, so that the port budgets count from the mean clock arrival. Setup is
@@ -295,6 +348,17 @@ mode, where scan_en is free and the paths into the SE pins are timed, and
 setup is repaired once more without taking buffers out. After global
 routing, hold repair mends only the ends that fall short of the margin.
 The margins are derived in the run record of the top's closure.
+
+After detailed routing the input port paths are trimmed. Hold repair
+before routing reads the clock of the input port registers about 17 ps
+later at the fast corner than the extracted layout does, which left the
+observation paths 17 to 24 ps of hold and 8 to 13 ps of setup. On each path
+from a port's buffer to its register, every hold buffer from the register
+back is swapped for the fastest buffer of no greater width, or removed,
+while the path keeps 8 ps of hold, and the changed nets are routed again.
+On the routed top that swapped 530 buffers and removed 5. Hold is then
+repaired once more on the extracted wires, in both modes, on the ends below
+8 ps only.
 
 Routing
 -------
