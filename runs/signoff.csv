@@ -13,16 +13,16 @@ det_tile,synth_cells,30620
 det_tile,timed_endpoints,31239
 det_tile,wire_length_um,159518
 vaasa_det,bench_group_cycles,4128
-vaasa_det,cell_area_um2,2661.91
+vaasa_det,cell_area_um2,2696.43
 vaasa_det,core_area_um2,121886
 vaasa_det,die_area_um2,123527
 vaasa_det,excepted_endpoints,4
 vaasa_det,exceptions,3
-vaasa_det,hold_slack_ns,0.003956
+vaasa_det,hold_slack_ns,0.005773
 vaasa_det,max_delays_ns,0.354
 vaasa_det,period_ns,0.709
-vaasa_det,power_mw,278.95
-vaasa_det,setup_slack_ns,0.009051
-vaasa_det,synth_cells,8255
+vaasa_det,power_mw,280.723
+vaasa_det,setup_slack_ns,0.024111
+vaasa_det,synth_cells,8257
 vaasa_det,timed_endpoints,25728
-vaasa_det,wire_length_um,336341
+vaasa_det,wire_length_um,344017
