@@ -44,9 +44,21 @@ a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a    
 61d27af  both       flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
 8c41a1d  vaasa_det  sign-off, slack,          +9.9      0       +6.1 ps   n/a       n/a    n/a           ``address.rst``
                     electrical, clocks
-f0224b0  det_tile   release 1.2 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
-f0224b0  vaasa_det  release 1.2 run: PASS    +9.9      0       +6.1 ps   0         0      2,710 µm²     ``release.rst``
-f0224b0  both       flat timing, release     +7.8      0       +7.3 ps   n/a       n/a    n/a           ``release.rst``
+f0224b0  det_tile   release 1.2 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release-1.2.rst``
+f0224b0  vaasa_det  release 1.2 run: PASS    +9.9      0       +6.1 ps   0         0      2,710 µm²     ``release-1.2.rst``
+f0224b0  both       flat timing, release     +7.8      0       +7.3 ps   n/a       n/a    n/a           ``release-1.2.rst``
+e96a9cf  vaasa_det  sign-off timing, fixed    +9.2      0       +4.1 ps   n/a       n/a    n/a           ``pins.rst``
+                    pins
+dfe2b4c  both       flat timing, SRAM taps   +2.8      0       +8.2 ps   n/a       n/a    n/a           ``pins.rst``
+                    off the tiles' nets
+c7e6ad9  vaasa_det  sign-off timing, port    +24.1     0       +5.8 ps   n/a       n/a    n/a           ``pins.rst``
+                    hold trim
+c7e6ad9  both       flat timing, port trim   +17.6     0       +8.0 ps   n/a       n/a    n/a           ``pins.rst``
+c7e6ad9  vaasa_det  whole sign-off: record   +24.1     0       +5.8 ps   0         0      2,696 µm²     ``pins.rst``
+                    fails (old figures)
+cc77895  det_tile   release 1.3 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
+cc77895  vaasa_det  release 1.3 run: PASS    +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release.rst``
+cc77895  both       flat timing, release     +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release.rst``
 =======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

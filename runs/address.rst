@@ -140,7 +140,7 @@ padded every end under the margin, as the repair does by default, added
 Closure
 -------
 
-Both levels closed at sign-off in the release run (``runs/release.rst``).
+Both levels closed at sign-off in the release run (``runs/release-1.2.rst``).
 The top's setup margin and flat timing both rose: +9.1 to +9.9 ps at the
 top and +5.6 to +7.8 ps flat. The top's worst setup path is still an
 observation input into ``u_parser.in_data_q``, the registers that the
