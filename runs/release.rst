@@ -127,7 +127,8 @@ Continuous integration
 ``.ci/run`` on a clean clone of commit cc77895 with an empty ``HOME``
 passed its 15 steps in 1,278 s, beside the release run on the same
 machine. Its ``flow-ci`` step now includes the pin check, and its clean
-build gave the same final DEFs as the release run.
+build gave the same final DEFs as the release run. Once the records had
+landed, the same run on commit 95f851d passed 15 of 15 in 1,140 s.
 
 Not checked
 -----------
