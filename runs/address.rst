@@ -77,9 +77,11 @@ The outline and the placement settings are release 1.1's. The 17 new
 flops and their clock and scan wiring fit at 64.4% utilization after
 routing (64.2% before). We left the address registers to global placement,
 which follows their nets. ``scripts/fanout_distance`` on the routed tile
-finds all 20 at the register file's west edge, 0.9 to 6.5 µm (median
-2.3 µm) from the centre of the gates that each drives first, and 160 of
-those 177 gates are register-file cells, the first stages of the trees
+finds all 20 at the register file's west edge, 1.0 to 6.5 µm (median
+2.6 µm) from the centre of the gates that each drives first, and 183 of
+those 205 gates are register-file cells (figures of the script as
+corrected at release 1.3, which follows repair buffers; it first gave 0.9
+to 6.5 µm and 160 of 177), the first stages of the trees
 that the register selects. At global route, by the router's own figures
 and by ``make congestion-det_tile`` (``runs/det_tile_congestion.png``):
 
