@@ -184,4 +184,5 @@ include flow/vaasa_det/vaasa_det.mk
 include flow/lanes.mk
 include flow/handoff.mk
 include tests/tests.mk
+include eco/eco.mk
 include ci.mk
