@@ -181,6 +181,7 @@ cells: $$(CELL_REPORTS)
 	@for report in $(CELL_REPORTS); do echo "== $$report"; cat $$report; done
 
 include flow/vaasa_det/vaasa_det.mk
+include flow/vaasa_det_eco/eco.mk
 include flow/lanes.mk
 include flow/handoff.mk
 include tests/tests.mk

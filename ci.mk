@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 
-.PHONY: ci signoff-function signoff-function-det_tile signoff-function-vaasa_det \
+.PHONY: ci signoff-function signoff-function-det_tile signoff-function-vaasa_det signoff-function-vaasa_det_eco \
 	early-det_tile early-vaasa_det flow-ci gate-det_tile gate-vaasa_det
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
@@ -12,6 +12,13 @@ signoff-function-det_tile:
 
 signoff-function-vaasa_det:
 	signoff run signoff/vaasa_det.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-vaasa_det
+
+# The ECO's function checks run on the patched copy of the RTL and the
+# cases regenerated from the patched model.
+ECO_FUNCTION_CHECKS := lock,design,bench
+
+signoff-function-vaasa_det_eco: eco-sources
+	signoff run signoff/vaasa_det_eco.toml --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-vaasa_det_eco
 
 # Both levels side by side, four threads each, to keep CI near half an hour
 signoff-function:
@@ -33,9 +40,9 @@ early-det_tile: $(TILE)/placed.odb
 early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
-CI_STEPS := model-check bench lanes regfile xcheck signoff-function \
-	flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
-	early-det_tile early-vaasa_det scan-shift scan-capture
+CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
+	eco-midreset flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
+	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco pins-vaasa_det_eco equiv-vaasa_det_eco
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -52,19 +59,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release sign-off: both levels rebuilt to GDS, the sign-off command on each,
-# then the project's own scripts on the routed layouts. Every step runs even
-# when an earlier one failed, each prints one line, and the target fails at
-# the end if any step did. Outside CI, about two hours.
+# Release sign-off: the tile and release 1.3's top rebuilt to GDS, the ECO
+# on that top, the sign-off command on all three, then the project's own
+# scripts on the routed layouts. Every step runs even when an earlier one
+# failed, each prints one line, and the target fails at the end if any step
+# did. Outside CI, about three hours.
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
-	flat-timing scan-shift scan-capture xcheck floorplan-det_tile floorplan-vaasa_det slvt-det_tile slvt-vaasa_det
+	build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco scan-shift scan-shift-eco \
+	scan-capture xcheck eco-xcheck eco-midreset equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
+	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff build-vaasa_det_eco $(SIGNOFF_STEPS)
 build-det_tile: gds-det_tile views-det_tile
 build-vaasa_det: gds-vaasa_det
+build-vaasa_det_eco: eco-sources synth-vaasa_det_eco eco-vaasa_det_eco gds-vaasa_det_eco
 
-signoff-det_tile signoff-vaasa_det: signoff-%:
+signoff-det_tile signoff-vaasa_det signoff-vaasa_det_eco: signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS)
 
 # The floorplan checks judge the placed layouts, which their ranges are for.

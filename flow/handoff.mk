@@ -1,13 +1,14 @@
 # Hand-off views for chip integration, gathered in $(HANDOFF) and read back
 #
 # The views come from the routed layouts in HANDOFF_TILE and HANDOFF_TOP.
-# With the default folders make first builds what is stale there. Any other
+# From release 1.4 the top's views are the ECO's. With the default folders
+# make first builds what is stale there. Any other
 # folder (a kept copy of a run) is taken as it is: its files are plain
 # prerequisites with no rule, so nothing of the flow runs.
 
 HANDOFF ?= build/handoff
 HANDOFF_TILE ?= $(TILE)
-HANDOFF_TOP ?= $(TOP)
+HANDOFF_TOP ?= $(ECO)
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 
@@ -155,7 +156,7 @@ $(HANDOFF)/readback.txt: $(foreach check,$(READBACK_CHECKS),$(READBACK)/$(check)
 # anything is copied. The default folders are built by their own rules.
 HANDOFF_SOURCES := $(if $(filter-out $(TILE),$(HANDOFF_TILE)),$(addprefix $(HANDOFF_TILE)/,final.gds final.def \
 		final.v pin_order.txt $(HANDOFF_TILE_VIEWS))) \
-	$(if $(filter-out $(TOP),$(HANDOFF_TOP)),$(addprefix $(HANDOFF_TOP)/,final.gds final.def final.odb vaasa_det.lef))
+	$(if $(filter-out $(TOP) $(ECO),$(HANDOFF_TOP)),$(addprefix $(HANDOFF_TOP)/,final.gds final.def final.odb vaasa_det.lef))
 
 .PHONY: handoff handoff-sources
 handoff-sources:
