@@ -108,9 +108,15 @@ bits     field
 =======  ==============================
 47:36    x̂ I of the last iteration
 35:24    x̂ Q of the last iteration
-23:8     τ after the last iteration
+23:8     max(τ₅, 1), τ after the last iteration
 7:0      group tag
 =======  ==============================
+
+The τ field is never 0, because the demapper takes the reciprocal of τ from a
+table with no entry for zero. τ₅ = 0 is what a group gets after a reset when
+no VARIANCE packet precedes it, and such a word carries 1 instead. Release 1.3
+sent τ₅ as it is, so that group 0 of the case midreset, for example, gave
+0x080080000050 for word 0, where release 1.4 gives 0x080080000150.
 
 When soft_ready is low the collector stops. The results wait in the tiles,
 and the first Z pass of slot X in the next group is held at its start until

@@ -26,7 +26,7 @@ For every subcarrier, with x̂₀ = 0 and c₀·r₀ = 0, iteration i = 1 to 4 i
     τ_{i+1} = σ² + c_i·τ_i
 
 τ₁ is the initial τ of the group's configuration. The soft word of layer k
-carries x̂₄(k) and τ₅.
+carries x̂₄(k) and, from release 1.4, max(τ₅, 1) (see Output).
 
 Number formats
 --------------
@@ -249,7 +249,15 @@ When the last denoiser job of a slot in iteration 4 ends, the tile copies
 τ₅ and the group's tag into the slot's result registers. The output collector
 reads x̂₄ of the slot from the register file, slot A of all tiles first, and
 sends the 256 words of a group in the order w = 16·s + k (subcarrier s,
-layer k). Each word is {x̂ I, x̂ Q, τ₅, tag}.
+layer k). Each word is {x̂ I, x̂ Q, max(τ₅, 1), tag}.
+
+The demapper scales each soft symbol by the reciprocal of τ, read from a
+table that has no entry for zero, so from release 1.4 the collector sends
+τ₅ = 0 as 1. This case is common. σ² and the initial τ reset to 0, and a
+group that follows a reset without a VARIANCE packet keeps τ = 0 through all
+four iterations. The floor acts at the collector's output register alone.
+The tiles' τ and the iterations are unchanged, and so is every word with
+τ₅ ≥ 1. Release 1.3 sent τ₅ as it is.
 
 Resets
 ------
