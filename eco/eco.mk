@@ -12,6 +12,9 @@ ECO_RTL_LIST := $(ECO_SRC)/sim/rtl.f
 # Patched copy
 # The copy is made whole in a new folder and moved into place at the end, so
 # a patch that does not apply leaves the last good copy and no mixed one.
+# Where build/ lies inside the work tree, git apply would take the checkout
+# as its repository and skip every file with exit 0, so the search for a
+# repository stops at the copy's parent, and a skipped file fails.
 $(ECO_SRC)/patch.log: $(call stamps,$(ECO_ORIGINALS) $(ECO_PATCHES))
 	@mkdir -p $(ECO_DIR)
 	rm -rf $(ECO_SRC).new
@@ -19,8 +22,9 @@ $(ECO_SRC)/patch.log: $(call stamps,$(ECO_ORIGINALS) $(ECO_PATCHES))
 	cp --parents $(ECO_ORIGINALS) $(ECO_SRC).new
 	(for patch in $(ECO_PATCHES); do \
 	  echo "== $$patch"; \
-	  (cd $(ECO_SRC).new && git apply --verbose --whitespace=error $(CURDIR)/$$patch) || exit 1; \
-	done) > $(ECO_SRC).new/patch.log 2>&1 \
+	  (cd $(ECO_SRC).new && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) \
+	    git apply --verbose --whitespace=error $(CURDIR)/$$patch) || exit 1; \
+	done) > $(ECO_SRC).new/patch.log 2>&1 && ! grep -q '^Skipped' $(ECO_SRC).new/patch.log \
 		|| { cat $(ECO_SRC).new/patch.log; echo "a patch in eco/ does not apply to the checkout"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mv $(ECO_SRC).new $(ECO_SRC)
