@@ -47,7 +47,7 @@ $(ECO_CASE_FILES) &: $(call stamps,$(ECO_SRC)/model/vaasa_model.py $(ECO_SRC)/mo
 	@mkdir -p $(ECO_CASES)
 	$(call timed,generate,python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_CASES))
 
-.PHONY: eco-sources eco-bench eco-midreset eco-xcheck
+.PHONY: eco-sources eco-bench eco-midreset eco-xcheck eco-floor
 
 eco-sources: $(ECO_CASE_FILES) $(ECO_DIR)/sources.f $(ECO_RTL_LIST)
 	CASE_DIR=$(ECO_CASES) python3 $(ECO_SRC)/model/test_model.py > $(ECO_CASES)/model_check.log 2>&1 \
@@ -83,3 +83,9 @@ eco-midreset: eco-sources
 
 eco-xcheck: eco-sources
 	tests/run_xcheck --rtl-list $(ECO_RTL_LIST) --work $(ECO_TESTS)/xcheck
+
+# The bench reaches the floor only with tau 0, so this unit test of the
+# collector also sends every tau of one bit set, where a NOR that misses a
+# bit of 23:9 raises tau by one.
+eco-floor: eco-sources
+	tests/run_collect_floor --rtl $(ECO_SRC)/rtl --work $(ECO_TESTS)/collect_floor
