@@ -11,7 +11,7 @@ PNR_HOOKS := tools/pnr_hooks.tcl
 PNR = PNR_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # Simulation: $(SIM) FILES.. --top TB
-SIM = poppy sim
+SIM = poppy sim --threads $(THREADS) --build-threads $(THREADS)
 
 # Equivalence: $(EQUIV) --config JOB
 EQUIV = eqcheck --threads $(THREADS)
