@@ -41,7 +41,7 @@ early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
-	eco-midreset flow-ci frozen-layouts gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
+	eco-midreset eco-floor flow-ci frozen-layouts gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
 	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco pins-vaasa_det_eco equiv-vaasa_det_eco
 
 ci:
@@ -67,7 +67,7 @@ ci:
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
 	frozen-layouts build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco scan-shift scan-shift-eco \
-	scan-capture xcheck eco-xcheck eco-midreset equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
+	scan-capture xcheck eco-xcheck eco-midreset eco-floor equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
 	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
 
 .PHONY: signoff build-vaasa_det_eco $(SIGNOFF_STEPS)
