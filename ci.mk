@@ -24,7 +24,11 @@ signoff-function-vaasa_det_eco: eco-sources
 signoff-function:
 	$(MAKE) -j 2 signoff-function-vaasa_det signoff-function-det_tile
 
-flow-ci: gds-det_tile views-det_tile check-det_tile gds-vaasa_det check-vaasa_det pins-vaasa_det ir-vaasa_det
+# The top's GDS takes the tile's GDS only if it exists when make starts, so
+# the tile is built in a make of its own first.
+flow-ci:
+	$(MAKE) --no-print-directory gds-det_tile views-det_tile
+	$(MAKE) --no-print-directory check-det_tile gds-vaasa_det check-vaasa_det pins-vaasa_det ir-vaasa_det
 
 gate-det_tile: $(TILE)/final.odb
 	DESIGN=det_tile SDC_SCAN_EN_FREE=1 $(PNR) scripts/flow_gate.tcl > $(TILE)/gate.log 2>&1 || { grep flow_gate $(TILE)/gate.log; tail -5 $(TILE)/gate.log; exit 1; }
