@@ -26,3 +26,17 @@ vaasa_det,setup_slack_ns,0.024111
 vaasa_det,synth_cells,8257
 vaasa_det,timed_endpoints,25728
 vaasa_det,wire_length_um,344017
+vaasa_det_eco,bench_group_cycles,4128
+vaasa_det_eco,cell_area_um2,2697.02
+vaasa_det_eco,core_area_um2,121886
+vaasa_det_eco,die_area_um2,123527
+vaasa_det_eco,excepted_endpoints,4
+vaasa_det_eco,exceptions,3
+vaasa_det_eco,hold_slack_ns,0.005414
+vaasa_det_eco,max_delays_ns,0.354
+vaasa_det_eco,period_ns,0.709
+vaasa_det_eco,power_mw,280.723
+vaasa_det_eco,setup_slack_ns,0.022235
+vaasa_det_eco,synth_cells,8271
+vaasa_det_eco,timed_endpoints,25728
+vaasa_det_eco,wire_length_um,344081
