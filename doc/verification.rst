@@ -539,3 +539,35 @@ entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
 ``last_entry``), which no slice reaches at L = 4 because 4t + 3 is at most
 1,023, and the straddle select of the tile sequencer, since no slice holds
 two rows at L = 4. Both bars are met without excluding them.
+
+Release 1.4 τ floor
+-------------------
+
+The testbench and the RTL are frozen at release 1.3, so we verify the τ
+floor on a patched copy. ``make eco-sources`` applies the patches in
+``eco/`` to a copy of the RTL and the model in ``build/vaasa_det_eco/src``
+and regenerates every case from the patched model into
+``build/vaasa_det_eco/cases``. The committed cases stay release 1.3's. The
+regenerated cases differ from them in exactly 256 words, group 0 of
+midreset, whose τ₅ is 0. The sign-off configuration ``vaasa_det_eco``
+points the frozen bench at that folder with ``+case_dir``.
+
+=====================  ===========================================================
+target                 runs
+=====================  ===========================================================
+``make eco-bench``     every bench run on the patched RTL and the new cases
+``make eco-midreset``  the five midreset runs on release 1.3's RTL against the new
+                       cases, which must fail on exactly the 256 changed words
+                       (``eco/check_midreset``), then on the patched RTL, which
+                       must pass
+``make eco-floor``     ``tests/run_collect_floor``, a unit bench of the patched
+                       collector with eight modelled tiles
+``make eco-xcheck``    the four-state reset check on the patched RTL
+=====================  ===========================================================
+
+The frozen bench alone sees the floor only in midreset, and its other cases
+set τ bits 9, 10, 12 and 13 among those that feed the floor's NOR. The unit
+bench closes that gap. It sends 1,024 words with τ = 0, τ = 1, every
+single-bit τ and random values, under four patterns of soft_ready, and
+checks every field of every word, the word order and the count. It fails on
+release 1.3's collector and on a copy whose NOR leaves out bit 14.
