@@ -6,60 +6,67 @@ mode func unless the row says otherwise. Placement figures use ideal clocks.
 The records beside this file give the paths and the causes, and
 ``signoff/`` keeps short excerpts of the sign-off reports.
 
-=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
-commit   level      stage                    WNS (ps)  TNS     hold      overflow  DRC    cell area     record
-=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
-44a5e08  det_tile   placement                +55.6     0       n/a       0         n/a    5,053 µm²     ``sizing.rst``
-44a5e08  vaasa_det  placement                +75.7     0       +0.5 ps   n/a       n/a    top only      ``sizing.rst``
-44a5e08  det_tile   detailed route           +24.2     0       +6.8 ps   0         0      5,406 µm²     ``det_tile.rst``
-44a5e08  det_tile   whole sign-off, 3 fail   pass      0       pass      0         0      n/a           ``det_tile.rst``
-9f58e34  det_tile   sign-off rerun (22       +27.7     0       +6.9 ps   0         0      5,373 µm²     ``det_tile.rst``
-                    checks)
-9ef083e  det_tile   whole sign-off: PASS     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
-9f58e34  vaasa_det  routed, layout D         −0.8      n/a     +5.8 ps   0         0      3,423 µm²     ``vaasa_det.rst``
-9f58e34  vaasa_det  whole sign-off           +1.7      0       +6.0 ps   0         0      3,423 µm²     ``vaasa_det.rst``
-3717134  vaasa_det  whole sign-off, record   +1.7      0       +6.0 ps   0         0      3,423 µm²     ``signoff/vaasa_det.txt``
-9f58e34  both       flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
-e6d5a19  vaasa_det  whole sign-off, record   +21.6     0       +6.2 ps   0         0      2,670 µm²     ``closure.rst``
-a32c415  det_tile   make signoff, clean:     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``release-1.0.rst``
-                    PASS
-a32c415  vaasa_det  make signoff, clean:     +21.6     0       +6.2 ps   0         0      2,670 µm²     ``release-1.0.rst``
-                    PASS
-a32c415  both       flat timing              +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
-2888034  det_tile   release run: PASS        +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
-2888034  vaasa_det  release run: PASS        +21.6     0       +6.2 ps   0         0      2,670 µm²     ``signoff/vaasa_det.txt``
-2888034  both       flat timing, release     +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
-159c8f5  det_tile   whole sign-off, full     +31.7     0       +9.5 ps   0         0      5,570 µm²     ``regfile.rst``
-                    read ports
-638221f  vaasa_det  whole sign-off, record   +9.1      0       +4.0 ps   0         0      2,662 µm²     ``regfile.rst``
-80385f4  det_tile   release 1.1 run: OPEN    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
-                    (die area)
-80385f4  vaasa_det  release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
-                    (die area, levels)
-80385f4  both       flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
-61d27af  det_tile   release 1.1 sign-off:    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
-                    PASS
-61d27af  vaasa_det  release 1.1 sign-off:    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
-                    PASS
-61d27af  both       flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
-8c41a1d  vaasa_det  sign-off, slack,          +9.9      0       +6.1 ps   n/a       n/a    n/a           ``address.rst``
-                    electrical, clocks
-f0224b0  det_tile   release 1.2 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release-1.2.rst``
-f0224b0  vaasa_det  release 1.2 run: PASS    +9.9      0       +6.1 ps   0         0      2,710 µm²     ``release-1.2.rst``
-f0224b0  both       flat timing, release     +7.8      0       +7.3 ps   n/a       n/a    n/a           ``release-1.2.rst``
-e96a9cf  vaasa_det  sign-off timing, fixed    +9.2      0       +4.1 ps   n/a       n/a    n/a           ``pins.rst``
-                    pins
-dfe2b4c  both       flat timing, SRAM taps   +2.8      0       +8.2 ps   n/a       n/a    n/a           ``pins.rst``
-                    off the tiles' nets
-c7e6ad9  vaasa_det  sign-off timing, port    +24.1     0       +5.8 ps   n/a       n/a    n/a           ``pins.rst``
-                    hold trim
-c7e6ad9  both       flat timing, port trim   +17.6     0       +8.0 ps   n/a       n/a    n/a           ``pins.rst``
-c7e6ad9  vaasa_det  whole sign-off: record   +24.1     0       +5.8 ps   0         0      2,696 µm²     ``pins.rst``
-                    fails (old figures)
-cc77895  det_tile   release 1.3 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
-cc77895  vaasa_det  release 1.3 run: PASS    +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release.rst``
-cc77895  both       flat timing, release     +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release.rst``
-=======  =========  =======================  ========  ======  ========  ========  =====  ============  ==================
+=======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
+commit   level          stage                    WNS (ps)  TNS     hold      overflow  DRC    cell area     record
+=======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
+44a5e08  det_tile       placement                +55.6     0       n/a       0         n/a    5,053 µm²     ``sizing.rst``
+44a5e08  vaasa_det      placement                +75.7     0       +0.5 ps   n/a       n/a    top only      ``sizing.rst``
+44a5e08  det_tile       detailed route           +24.2     0       +6.8 ps   0         0      5,406 µm²     ``det_tile.rst``
+44a5e08  det_tile       whole sign-off, 3 fail   pass      0       pass      0         0      n/a           ``det_tile.rst``
+9f58e34  det_tile       sign-off rerun (22       +27.7     0       +6.9 ps   0         0      5,373 µm²     ``det_tile.rst``
+                        checks)
+9ef083e  det_tile       whole sign-off: PASS     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
+9f58e34  vaasa_det      routed, layout D         −0.8      n/a     +5.8 ps   0         0      3,423 µm²     ``vaasa_det.rst``
+9f58e34  vaasa_det      whole sign-off           +1.7      0       +6.0 ps   0         0      3,423 µm²     ``vaasa_det.rst``
+3717134  vaasa_det      whole sign-off, record   +1.7      0       +6.0 ps   0         0      3,423 µm²     ``signoff/vaasa_det.txt``
+9f58e34  both           flat timing              −5.4      −15.9   pass      n/a       n/a    n/a           ``vaasa_det.rst``
+e6d5a19  vaasa_det      whole sign-off, record   +21.6     0       +6.2 ps   0         0      2,670 µm²     ``closure.rst``
+a32c415  det_tile       make signoff, clean:     +27.7     0       +6.9 ps   0         0      5,373 µm²     ``release-1.0.rst``
+                        PASS
+a32c415  vaasa_det      make signoff, clean:     +21.6     0       +6.2 ps   0         0      2,670 µm²     ``release-1.0.rst``
+                        PASS
+a32c415  both           flat timing              +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
+2888034  det_tile       release run: PASS        +27.7     0       +6.9 ps   0         0      5,373 µm²     ``signoff/det_tile.txt``
+2888034  vaasa_det      release run: PASS        +21.6     0       +6.2 ps   0         0      2,670 µm²     ``signoff/vaasa_det.txt``
+2888034  both           flat timing, release     +10.8     0       +6.3 ps   n/a       n/a    n/a           ``release-1.0.rst``
+159c8f5  det_tile       whole sign-off, full     +31.7     0       +9.5 ps   0         0      5,570 µm²     ``regfile.rst``
+                        read ports
+638221f  vaasa_det      whole sign-off, record   +9.1      0       +4.0 ps   0         0      2,662 µm²     ``regfile.rst``
+80385f4  det_tile       release 1.1 run: OPEN    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
+                        (die area)
+80385f4  vaasa_det      release 1.1 run: OPEN    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
+                        (die area, levels)
+80385f4  both           flat timing, release     +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
+61d27af  det_tile       release 1.1 sign-off:    +31.7     0       +9.5 ps   0         0      5,570 µm²     ``release-1.1.rst``
+                        PASS
+61d27af  vaasa_det      release 1.1 sign-off:    +9.1      0       +4.0 ps   0         0      2,662 µm²     ``release-1.1.rst``
+                        PASS
+61d27af  both           flat timing, sign-off    +5.6      0       +4.8 ps   n/a       n/a    n/a           ``release-1.1.rst``
+8c41a1d  vaasa_det      sign-off, slack,          +9.9      0       +6.1 ps   n/a       n/a    n/a           ``address.rst``
+                        electrical, clocks
+f0224b0  det_tile       release 1.2 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release-1.2.rst``
+f0224b0  vaasa_det      release 1.2 run: PASS    +9.9      0       +6.1 ps   0         0      2,710 µm²     ``release-1.2.rst``
+f0224b0  both           flat timing, release     +7.8      0       +7.3 ps   n/a       n/a    n/a           ``release-1.2.rst``
+e96a9cf  vaasa_det      sign-off timing, fixed    +9.2      0       +4.1 ps   n/a       n/a    n/a           ``pins.rst``
+                        pins
+dfe2b4c  both           flat timing, SRAM taps   +2.8      0       +8.2 ps   n/a       n/a    n/a           ``pins.rst``
+                        off the tiles' nets
+c7e6ad9  vaasa_det      sign-off timing, port    +24.1     0       +5.8 ps   n/a       n/a    n/a           ``pins.rst``
+                        hold trim
+c7e6ad9  both           flat timing, port trim   +17.6     0       +8.0 ps   n/a       n/a    n/a           ``pins.rst``
+c7e6ad9  vaasa_det      whole sign-off: record   +24.1     0       +5.8 ps   0         0      2,696 µm²     ``pins.rst``
+                        fails (old figures)
+cc77895  det_tile       release 1.3 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release-1.3.rst``
+cc77895  vaasa_det      release 1.3 run: PASS    +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release-1.3.rst``
+cc77895  both           flat timing, release     +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release-1.3.rst``
+2552802  vaasa_det_eco  whole sign-off, record   +22.2     0       +5.4 ps   0         0      2,697 µm²     ``eco.rst``
+f964707  det_tile       release 1.4 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
+f964707  vaasa_det      release 1.4 run, 1.3     +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release.rst``
+                        top: PASS
+f964707  vaasa_det_eco  release 1.4 run: PASS    +22.2     0       +5.4 ps   0         0      2,697 µm²     ``release.rst``
+f964707  both           flat timing, release,    +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release.rst``
+                        both tops
+=======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all
 corners: the tile's at SS, the top's and the flat run's at FF.

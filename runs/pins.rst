@@ -12,7 +12,7 @@ the integration notes. The pin plan and its rules are in the floorplan
 document, section Ports. The tile is untouched.
 
 The figures below come from the working build of each step, whose layouts
-the release run then reproduced (``runs/release.rst``). "Flow" figures are
+the release run then reproduced (``runs/release-1.3.rst``). "Flow" figures are
 the top's own final report with the constraints read after extraction;
 "sign-off" figures are from ``signoff run`` on that layout.
 
