@@ -66,16 +66,16 @@ their plusargs, as in the verification plan.
      put the west and east pins afresh in each run (up to                   port registers at their pins, and the integration notes list   top against the notes, a copy with one pin a track
      9.8 um apart); the first hand-off of release 1.2 failed                every pin; a later move needs a written reason                  away must fail, registers within 15 um of their
      on the stale pin table                                                                                                                 pins), hand-off readback against the LEF
-===  ==========================================================  ========  ===========================================================21   τ₅ = 0 is the reset default, so group 0 of the case         high      the patch in eco/ changes the collector and the model, make     ``make eco-midreset``: midreset on release 1.3's
+21   τ₅ = 0 is the reset default, so group 0 of the case         high      the patch in eco/ changes the collector and the model, make     ``make eco-midreset``: midreset on release 1.3's
      midreset sends τ = 0 in all 256 words; with the model                  regenerates every case from the patched model into its build   RTL against the regenerated cases fails on exactly
      changed in the checkout the frozen level's runs fail, with             copy, and the ECO's design file points the bench there; the    256 words and passes on the patched RTL; the
      it unchanged the ECO's runs fail                                       committed cases stay release 1.3's                             frozen level's bench on the committed cases
 22   a copy of soft_data[8]'s fan-in cone through the FIFO        high      the ECO logic is the difference at the register, a NOR of      sign-off ``frozen`` of vaasa_det_eco (keep
      select needs 70 to 80 cells and about 131 nets and leaves              the D nets of soft_data[23:9] ORed with the D net of           placement and clock_tree) with its figures
      the old select dead, against the ECO's 20 cells and 40                 soft_data[8] into its D pin, five cells and nothing removed    cells_added, cells_removed, cells_moved and
-     nets                                                                                                                                   nets_rerouted against the goals; equivalence of
-                                                                                                                                            the ECO netlist with the patched RTL
+     nets                                                                                                                                  nets_rerouted against the goals; equivalence of
+                                                                                                                                           the ECO netlist with the patched RTL
 23   nothing checks that the ECO's configuration includes the     medium    the ECO level's limits are locked under its own name, equal    sign-off ``lock`` of vaasa_det_eco, which fails
      top's limits, since the lock check passes a configuration              to the top's, and its own targets stay goals in the            on a configuration of that name that leaves the
      whose name has no locked limits file                                   project's configuration                                        locked file out
-===  ==================================================
+===  ==========================================================  ========  ==============================================================  ==================================================

@@ -39,8 +39,9 @@ gained or lost a pin were routed again, and the tiles were not touched
 * the port budgets, the clock reference, the reset latencies and the scan
   chains are unchanged;
 * the top's netlist, SPEF and constraints are new files, which must replace
-  release 1.3's together, since the netlist has five more cells and the
-  constraints name a register of this netlist.
+  release 1.3's together, since the netlist has five more cells. The
+  constraints name the same reference register as release 1.3's
+  (``u_rfeed.y_addr_q[13]``).
 
 Outline and pins
 ----------------
@@ -165,10 +166,11 @@ TT      307.9                 ``clock_arrival_core_clk_func_TT_ns``
 FF      251.8                 ``clock_arrival_core_clk_func_FF_ns``
 ======  ====================  ==============================================
 
-These figures are from the top's sign-off report of the release run
-(``build/signoff/vaasa_det/report.json``) and move with every new clock
-tree. They are the same in both modes. The same run measured a port skew
-of 22.2 ps at SS in func mode (15.2 ps at TT, 12.0 ps at FF), the largest
+These figures are from the ECO top's sign-off report of the release run
+(``build/signoff/vaasa_det_eco/report.json``), equal to release 1.3's to
+0.1 ps, and move with every new clock tree. They are the same in both
+modes. The same run measured a port skew of 22.0 ps at SS in func mode
+(15.1 ps at TT, 12.0 ps at FF), the largest
 distance of the 269 port registers' arrivals from the mean, against the
 specification's 35.45 ps.
 
