@@ -1,17 +1,17 @@
 name,figure,value
 det_tile,bench_group_cycles,4128
-det_tile,cell_area_um2,5569.98
+det_tile,cell_area_um2,5586.34
 det_tile,core_area_um2,8734.94
 det_tile,die_area_um2,9148.31
 det_tile,excepted_endpoints,0
 det_tile,exceptions,1
-det_tile,hold_slack_ns,0.009506
+det_tile,hold_slack_ns,0.00839
 det_tile,period_ns,0.709
-det_tile,power_mw,14.5473
-det_tile,setup_slack_ns,0.031673
-det_tile,synth_cells,30620
-det_tile,timed_endpoints,31239
-det_tile,wire_length_um,159518
+det_tile,power_mw,14.7518
+det_tile,setup_slack_ns,0.02675
+det_tile,synth_cells,30860
+det_tile,timed_endpoints,31455
+det_tile,wire_length_um,161559
 vaasa_det,bench_group_cycles,4128
 vaasa_det,cell_area_um2,2696.43
 vaasa_det,core_area_um2,121886
