@@ -96,6 +96,12 @@ end is ``scan_in[14]`` to ``u_scan_in_pipe.near_source_q[14]``. Both read
 lower than in release 1.3 because sign-off chose another reference
 register for the port budgets (``eco.rst``).
 
+The tile's rows in ``runs/signoff.csv`` still held release 1.1's figures,
+which the record check passed within its 2%. After the run, ``signoff run
+signoff/det_tile.toml --only ... --record`` on the run's build renewed them
+with the figures above (commit 813ce86). The two top levels' rows were
+already this layout's.
+
 Own scripts
 -----------
 
