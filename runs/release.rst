@@ -140,7 +140,9 @@ patched copy, the midreset and τ floor tests, the frozen layout check, the
 ECO stage, its pin check and its equivalence. A first CI run at 662990e
 failed the frozen layout check on the top's GDS, because in one make the
 top's GDS was written before the tile's and held the tiles as empty cells.
-CI now builds the tile in a make of its own first (commit 0dfb1fe).
+CI now builds the tile in a make of its own first (commit 0dfb1fe). Once
+the records had landed, the same run on commit d05371c passed 22 of 22 in
+1,169 s.
 
 Not checked
 -----------
