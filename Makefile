@@ -187,3 +187,14 @@ include flow/handoff.mk
 include tests/tests.mk
 include eco/eco.mk
 include ci.mk
+
+# Tile power on the workload: sign-off's power check alone on the routed
+# tile, in a folder of its own, and its per-instance table summed by unit
+# (scripts/power_breakdown). POWER_LABEL names the layout in the table.
+POWER_DIR ?= build/power/tile
+POWER_LABEL ?= det_tile
+.PHONY: power-det_tile
+power-det_tile: $(TILE)/final.def
+	signoff run signoff/det_tile.toml --only power -j $(THREADS) --out $(POWER_DIR) > $(POWER_DIR).log 2>&1 || { tail -5 $(POWER_DIR).log; exit 1; }
+	grep -q 'PASS  power' $(POWER_DIR).log
+	scripts/power_breakdown $(POWER_DIR) --label "$(POWER_LABEL)" --csv $(POWER_DIR)/breakdown.csv | tee $(POWER_DIR)/breakdown.rst
