@@ -190,11 +190,14 @@ include ci.mk
 
 # Tile power on the workload: sign-off's power check alone on the routed
 # tile, in a folder of its own, and its per-instance table summed by unit
-# (scripts/power_breakdown). POWER_LABEL names the layout in the table.
+# (scripts/power_breakdown). POWER_LABEL names the layout in the table, and
+# POWER_LAYOUT can name a copy of a candidate's layout folder.
 POWER_DIR ?= build/power/tile
 POWER_LABEL ?= det_tile
+POWER_LAYOUT ?= $(TILE)
 .PHONY: power-det_tile
-power-det_tile: $(TILE)/final.def
-	signoff run signoff/det_tile.toml --only power -j $(THREADS) --out $(POWER_DIR) > $(POWER_DIR).log 2>&1 || { tail -5 $(POWER_DIR).log; exit 1; }
+power-det_tile: $(POWER_LAYOUT)/final.def
+	@mkdir -p $(dir $(POWER_DIR))
+	signoff run signoff/det_tile.toml -D layout=$(POWER_LAYOUT) --only power -j $(THREADS) --out $(POWER_DIR) > $(POWER_DIR).log 2>&1 || { tail -5 $(POWER_DIR).log; exit 1; }
 	grep -q 'PASS  power' $(POWER_DIR).log
 	scripts/power_breakdown $(POWER_DIR) --label "$(POWER_LABEL)" --csv $(POWER_DIR)/breakdown.csv | tee $(POWER_DIR)/breakdown.rst

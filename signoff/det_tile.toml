@@ -1,10 +1,14 @@
 include = "signoff/det_tile.limits.toml"
 design = "designs/det_tile.json"
 
+# The layout folder can be another build's, for power runs on candidates
+[vars]
+layout = "build/det_tile"
+
 [files]
 synth = "build/det_tile/synth.v"
-def = "build/det_tile/final.def"
-gds = "build/det_tile/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
