@@ -201,3 +201,12 @@ power-det_tile: $(POWER_LAYOUT)/final.def
 	signoff run signoff/det_tile.toml -D layout=$(POWER_LAYOUT) --only power -j $(THREADS) --out $(POWER_DIR) > $(POWER_DIR).log 2>&1 || { tail -5 $(POWER_DIR).log; exit 1; }
 	grep -q 'PASS  power' $(POWER_DIR).log
 	scripts/power_breakdown $(POWER_DIR) --label "$(POWER_LABEL)" --csv $(POWER_DIR)/breakdown.csv | tee $(POWER_DIR)/breakdown.rst
+
+# Mean clock arrival at the routed tile's registers at each corner
+.PHONY: arrival-det_tile
+arrival-det_tile: $(TILE)/VIEWS_READY
+	@for corner in slow typical fast; do \
+		ARRIVAL_CORNER=$$corner DESIGN=det_tile $(PNR) scripts/clock_arrival.tcl > $(TILE)/arrival_$$corner.log 2>&1 \
+		|| { tail -5 $(TILE)/arrival_$$corner.log; exit 1; }; \
+		grep '^clock_arrival:' $(TILE)/arrival_$$corner.log; \
+	done | tee $(TILE)/arrival.txt

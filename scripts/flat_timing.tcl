@@ -54,6 +54,23 @@ set hold [worst_slack -min]
 set writer [open $report_file w]
 puts $writer [format "%s %s setup %.1f ps, hold %.1f ps, setup total %.1f ps, hold total %.1f ps" \
   $mode $corner $setup $hold [total_negative_slack -max] [total_negative_slack -min]]
+
+# Clock arrival at the tiles' registers and at the top's own
+set sums {tile 0.0 top 0.0}
+set counts {tile 0 top 0}
+foreach pin [all_registers -clock_pins] {
+  set side [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
+  dict set sums $side [expr {[dict get $sums $side] + [get_property $pin arrival_max_rise]}]
+  dict incr counts $side
+}
+foreach side {tile top} {
+  if {[dict get $counts $side] == 0} {
+    error "flat_timing: no $side registers"
+  }
+  set mean($side) [expr {[dict get $sums $side] / [dict get $counts $side]}]
+}
+puts $writer [format "%s %s clock arrival: tiles %.1f ps (%d registers), top %.1f ps (%d), tile-to-top offset %.1f ps" \
+  $mode $corner $mean(tile) [dict get $counts tile] $mean(top) [dict get $counts top] [expr {$mean(tile) - $mean(top)}]]
 close $writer
 report_checks -path_delay max -digits 1 > [file rootname $report_file]_setup.rpt
 report_checks -path_delay min -digits 1 > [file rootname $report_file]_hold.rpt
