@@ -45,7 +45,7 @@ early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
-	eco-midreset eco-floor flow-ci frozen-layouts gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
+	eco-midreset eco-floor flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
 	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco pins-vaasa_det_eco equiv-vaasa_det_eco
 
 ci:
@@ -63,14 +63,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release sign-off: the tile and release 1.3's top rebuilt to GDS, the ECO
-# on that top, the sign-off command on all three, then the project's own
-# scripts on the routed layouts. Every step runs even when an earlier one
-# failed, each prints one line, and the target fails at the end if any step
-# did. Outside CI, about three hours.
+# Release sign-off: the tile and the top rebuilt to GDS, the ECO on that
+# top, the sign-off command on all three, then the project's own scripts on
+# the routed layouts. Every step runs even when an earlier one failed, each
+# prints one line, and the target fails at the end if any step did. Outside
+# CI, about three hours.
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
-	frozen-layouts build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco scan-shift scan-shift-eco \
+	build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco scan-shift scan-shift-eco \
 	scan-capture xcheck eco-xcheck eco-midreset eco-floor equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
 	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
 

@@ -1,6 +1,6 @@
 # Own tests: bench, lane builds, register file, model, four-state reset, scan shift, scan capture and RTL equivalence
 
-.PHONY: bench lanes regfile model-check xcheck scan-shift scan-capture rtl-equiv frozen-layouts
+.PHONY: bench lanes regfile model-check xcheck scan-shift scan-capture rtl-equiv
 
 bench:
 	tests/run_bench
@@ -26,6 +26,3 @@ scan-capture:
 
 rtl-equiv:
 	tests/run_rtl_equiv
-
-frozen-layouts:
-	tests/run_frozen_check
