@@ -44,9 +44,12 @@ early-det_tile: $(TILE)/placed.odb
 early-vaasa_det: $(TOP)/place.odb
 	signoff run signoff/vaasa_det.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI_DIR)/early-vaasa_det
 
+# Flat timing of each top follows the step that routed it, so that a tile
+# whose clock insertion moves away from the top's tree fails at landing.
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
-	eco-midreset eco-floor flow-ci gate-det_tile gate-vaasa_det equiv-det_tile equiv-vaasa_det \
-	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco pins-vaasa_det_eco equiv-vaasa_det_eco
+	eco-midreset eco-floor flow-ci gate-det_tile gate-vaasa_det flat-timing equiv-det_tile equiv-vaasa_det \
+	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco flat-timing-eco pins-vaasa_det_eco \
+	equiv-vaasa_det_eco
 
 ci:
 	@mkdir -p $(CI_DIR)
