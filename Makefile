@@ -198,3 +198,16 @@ power-det_tile: $(TILE)/final.def
 	signoff run signoff/det_tile.toml --only power -j $(THREADS) --out $(POWER_DIR) > $(POWER_DIR).log 2>&1 || { tail -5 $(POWER_DIR).log; exit 1; }
 	grep -q 'PASS  power' $(POWER_DIR).log
 	scripts/power_breakdown $(POWER_DIR) --label "$(POWER_LABEL)" --csv $(POWER_DIR)/breakdown.csv | tee $(POWER_DIR)/breakdown.rst
+
+# Block power as sign-off counts it and by the specification's method, from
+# the release run's folders. A top run of the power check alone counts the
+# tiles at zero, because it finds no whole tile run on the same GDS: add
+# BLOCK_POWER_FLAGS=--uncounted-tiles for such folders.
+BLOCK_POWER_TOP ?= build/signoff/vaasa_det_eco
+BLOCK_POWER_TILE ?= build/signoff/det_tile
+BLOCK_POWER_FLAGS ?=
+BLOCK_POWER_TABLE ?= build/block_power.rst
+.PHONY: block-power
+block-power:
+	@rm -f $(BLOCK_POWER_TABLE)
+	scripts/block_power $(BLOCK_POWER_TOP) $(BLOCK_POWER_TILE) $(BLOCK_POWER_FLAGS) --out $(BLOCK_POWER_TABLE)
