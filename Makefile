@@ -210,3 +210,16 @@ arrival-det_tile: $(TILE)/VIEWS_READY
 		|| { tail -5 $(TILE)/arrival_$$corner.log; exit 1; }; \
 		grep '^clock_arrival:' $(TILE)/arrival_$$corner.log; \
 	done | tee $(TILE)/arrival.txt
+
+# Block power as sign-off counts it and by the specification's method, from
+# the release run's folders. A top run of the power check alone counts the
+# tiles at zero, because it finds no whole tile run on the same GDS: add
+# BLOCK_POWER_FLAGS=--uncounted-tiles for such folders.
+BLOCK_POWER_TOP ?= build/signoff/vaasa_det_eco
+BLOCK_POWER_TILE ?= build/signoff/det_tile
+BLOCK_POWER_FLAGS ?=
+BLOCK_POWER_TABLE ?= build/block_power.rst
+.PHONY: block-power
+block-power:
+	@rm -f $(BLOCK_POWER_TABLE)
+	scripts/block_power $(BLOCK_POWER_TOP) $(BLOCK_POWER_TILE) $(BLOCK_POWER_FLAGS) --out $(BLOCK_POWER_TABLE)
