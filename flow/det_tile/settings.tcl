@@ -73,8 +73,13 @@ set clock_routing_layers M3-M5
 # The skew bound keeps the port registers near the mean arrival, within the
 # 30 ps that sign-off allows on this kit. The slew aim at the slow corner
 # leaves the typical corner under its 60 ps.
-set clock_root_buffer BUFx12f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree uses no f-sized buffers, whose inputs load their drivers twice as
+# much, and BUFx10 roots the tree and each gate's branch: 407 buffers for
+# 2.17 mW on the workload, against 518 for 2.68 mW with BUFx12f and BUFx6f.
+# A BUFx8 root drew 1.96 mW but left 32 ps of skew in the tile, and flat
+# timing of the top then missed setup by 5.7 ps (runs/power.rst).
+set clock_root_buffer BUFx10_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 55
 
