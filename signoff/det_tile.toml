@@ -72,3 +72,9 @@ name = ["*"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# Release 1.5 aims the tile's power on the workload 10% below release 1.4's
+# 14.752 mW (the architecture, section "Release 1.5: tile power recovery").
+[[goal]]
+figure = "power_mw"
+max = 13.27
