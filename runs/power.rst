@@ -69,3 +69,86 @@ Next come the repair buffers (0.950 mW, of which 0.782 mW is switching of
 the long wires that they drive) and the logic rebuilt by repair (0.597 mW),
 which the sizing lever reaches; leakage (0.081 mW at the typical corner) is
 too small for a threshold swap to matter.
+
+Clock tree
+----------
+
+Cause. The tree builder took the root cell, BUFx12f, for the root of the
+whole tree and for the first buffer behind each of the 164 clock gates,
+and BUFx6f and BUFx12f for most leaves. The f-sized buffers have twice the
+input capacitance of the plain ones (2.44 fF for BUFx12f against 1.26 fF
+for BUFx10 and 0.55 fF for BUFx4, typical Liberty) and about twice their
+internal energy, and every one of them switches on each edge that its gate
+passes. The clock gates already sat within 1.4 µm of their registers' mean
+place (mean over the 164 gates, release 1.4 tile).
+
+Fix. The kept tree (candidate D) has BUFx10 at the roots and BUFx4, BUFx5
+and BUFx8 for the rest, with the same skew bound (25 ps) and slew aim
+(55 ps at SS). It needs 407 buffers against 518, and its buffers draw
+2.167 mW against 2.681.
+
+Candidates. Each was built from the same placement, routed, and taken
+through the top: the tile's views, the top rebuilt on them, and flat timing
+of the top with the eight routed tiles in func and shift at SS and FF
+(setup at SS and hold at FF are shown; shift met in every run). The mean
+arrival is ``make arrival-det_tile``, midway between late and early
+arrivals at the tile's registers; the offset is the mean late arrival at
+the tiles' registers less that at the top's own, in flat timing. Power is
+``make power-det_tile`` on a copy of each layout (``build/power/NAME``).
+
+=========  ========  ===============  ========  ====  =====  ======  ======  =================  ==============  ===========  =======
+candidate  root      other cells      buffers   skew  clock  tile    route   arrival SS/TT/FF   flat setup,     offset       result
+                                                (ps)  (mW)   (mW)    (ps)    (ps)               hold (ps)       SS/FF (ps)
+=========  ========  ===============  ========  ====  =====  ======  ======  =================  ==============  ===========  =======
+1.4        BUFx12f   x4, x6f, x8,     518       13.7  2.681  14.752  +21.9,  196.8/144.1/114.6  +17.6, +8.0     +4.1, +0.7   start
+                     x12f                                            +8.3
+A          BUFx12f   x4, x5, x8       405       17.0  2.161  14.245  +22.4,  220.0/160.6/126.7  +21.3, −3.3     −20.8,       dropped
+                                                                     +8.3                                       −14.7
+B          BUFx8     x4, x5, x8       394       32.0  1.964  13.765  +25.9,  201.0/145.1/113.5  −5.7, +6.2      −8.0, −9.1   dropped
+                                                                     +7.6
+C          BUFx8     as B, gates      502       19.7  2.271  13.913  +1.8,   225.9/164.2/128.7  +1.8, −2.2      −16.1,       dropped
+                     centred                                         +8.6                                       −11.4
+D          BUFx10    x4, x5, x8       407       17.3  2.167  14.190  +25.2,  214.6/156.2/122.8  +13.3, +7.3     +5.4, +3.4   kept
+                                                                     +8.2
+E          BUFx10    as D, slew aim   342       19.5  1.968  14.164  +21.0,  216.6/157.1/123.1  −10.9, +1.4     +24.3,       dropped
+                     75 ps                                           +8.7                                       +10.8
+F          BUFx8     x4, x5, x8, x10  434       10.7  2.419  14.353  +24.2,  220.8/160.7/126.4  +0.5, +5.8      +0.6, −5.0   dropped
+                                                                     +8.9
+G          BUFx10    x4, x8           406       16.2  2.257  14.067  +24.2,  205.1/147.9/115.7  +24.2, −3.0     −16.8,       dropped
+                                                                     +9.2                                       −14.1
+H          BUFx10    as D, clock      426       21.5  2.213  14.392  +25.8,  222.8/163.0/129.1  +11.5, +4.3     −8.2, −3.0   dropped
+                     nets on M3–M4                                   +9.1
+=========  ========  ===============  ========  ====  =====  ======  ======  =================  ==============  ===========  =======
+
+Skew is the tree builder's estimate after the tree; route is the flow's
+worst setup and hold after routing. What decided each drop:
+
+- A, C and G: the top's tree, balanced on the new tile views, put the
+  top's registers 11 to 21 ps after the tiles', and flat hold at FF failed.
+- B: the tile kept 32 ps of skew, and the top's input registers missed
+  setup in flat timing.
+- E: the slower leaves cut 65 buffers, but flat setup failed by 10.9 ps.
+- F: the top's own timing missed setup by 2.5 ps.
+- H: extracted capacitance per µm on this layout, fitted over 7,141 routed
+  nets, is 0.132 fF on M3, 0.155 on M4, 0.149 on M5 and 0.203 on M2, so
+  clock wires were kept to M3 and M4. The tile's clock slew rose to
+  68.4 ps at SS (M3's resistance), its power rose, and the top's own
+  timing missed setup by 11.4 ps. Clock wire is about a third of the clock
+  nets' capacitance here (1.6 pF of wire against about 3 pF of register
+  clock pins), so the layers could save at most about 0.05 mW.
+
+Two further settings were tried on the tree builder alone, without routing:
+clusters of at most 32 registers and 40 µm gave 511 buffers, and a skew
+bound of 15 or 20 ps with a BUFx8 root gave 496; neither was taken further.
+The tile totals move by up to 0.3 mW between candidates with similar trees,
+because timing repair after the tree rebuilds different logic (the "logic
+rebuilt by repair" row reads 0.07 to 0.66 mW), so the clock row, not the
+total, compares the trees.
+
+The kept tree D, signed off alone (``signoff run signoff/det_tile.toml
+--only slack,clocks,electrical``, ``build/so/D_tile``): setup +29.4 ps,
+hold +7.5 ps, mean arrival 213.2/155.5/122.3 ps at SS/TT/FF (release 1.4:
+195.0/143.0/113.9), skew 20.0 ps, port skew 11.2 ps, clock slew at TT
+38.8 ps. The top rebuilt on it (``build/so/D_top``, ``--only clocks``):
+port skew 30.1 ps at SS against 22.0 ps in release 1.4 (limit 35.45 ps),
+mean arrival 432.0/323.3/262.8 ps.
