@@ -72,3 +72,26 @@ proc pnr_repair_hold {margin buffer_percent missed_only} {
   set only [expr {$missed_only ? "-hold_missed_only" : ""}]
   repair_timing -hold -hold_margin $margin {*}$only -max_buffer_percent $buffer_percent
 }
+
+# Power recovery by sizing. Cells that are not dont_touch take smaller sizes
+# or a slower threshold flavour wherever their paths keep the given setup
+# and hold slack at every loaded corner. It may size a few cells up where
+# that lets more go down. It adds no buffers, and it leaves the wires of
+# resized cells for the caller to reroute.
+proc pnr_recover_power {setup_margin hold_margin} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
+# A trial of netlist and wiring edits that can be taken back whole, the
+# parasitics included. Trials nest.
+proc pnr_trial_begin {} {
+  begin_trial
+}
+
+proc pnr_trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
