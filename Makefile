@@ -81,8 +81,12 @@ $(TILE)/routed.odb: LEVEL_DIR := $(TILE)
 $(TILE)/routed.odb: $(call stamps,$(TILE)/global_route.odb $(TILE_FLOW) flow/scripts/route.tcl)
 	$(call timed,route,$(TILE_PNR) flow/scripts/route.tcl)
 
+$(TILE)/recovered.odb: LEVEL_DIR := $(TILE)
+$(TILE)/recovered.odb: $(call stamps,$(TILE)/routed.odb $(TILE_FLOW) flow/scripts/recover.tcl)
+	$(call timed,recover,$(TILE_PNR) flow/scripts/recover.tcl)
+
 $(TILE)/final.odb: LEVEL_DIR := $(TILE)
-$(TILE)/final.odb: $(call stamps,$(TILE)/routed.odb $(TILE_FLOW) flow/scripts/finish.tcl)
+$(TILE)/final.odb: $(call stamps,$(TILE)/recovered.odb $(TILE_FLOW) flow/scripts/finish.tcl)
 	$(call timed,finish,$(TILE_PNR) flow/scripts/finish.tcl)
 
 $(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
@@ -140,13 +144,14 @@ runs/det_tile_placed.png: $(call stamps,$(TILE)/placed.odb flow/scripts/picture.
 	$(call timed,picture_placed,DEF=$(TILE)/placed.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -threads $(THREADS) -no_splash -exit flow/scripts/picture.tcl)
 
-.PHONY: synth-det_tile floorplan-det_tile place-det_tile cts-det_tile route-det_tile final-det_tile \
+.PHONY: synth-det_tile floorplan-det_tile place-det_tile cts-det_tile route-det_tile recover-det_tile final-det_tile \
 	gds-det_tile views-det_tile equiv-det_tile picture-det_tile check-det_tile
 synth-det_tile: $(TILE)/synth.v
 floorplan-det_tile: $(TILE)/pdn.odb
 place-det_tile: $(TILE)/placed.odb
 cts-det_tile: $(TILE)/cts.odb
 route-det_tile: $(TILE)/routed.odb
+recover-det_tile: $(TILE)/recovered.odb
 final-det_tile: $(TILE)/final.odb
 gds-det_tile: $(TILE)/final.gds
 views-det_tile: $(TILE)/VIEWS_READY
