@@ -160,7 +160,7 @@ proc remove_buffer_rounds {names} {
     set broken [lsort -unique $broken]
     if {$broken eq {}} {
       pnr_trial_end 1
-      # Buffers that the removal refuses (RSZ-0097) stay
+      # Buffers that the removal refuses stay, with a warning
       foreach name $names {
         if {[get_cells -quiet $name] eq ""} {
           lappend removed [list $name {*}[dict get $nets $name]]
