@@ -66,6 +66,9 @@ f964707  vaasa_det      release 1.4 run, 1.3     +24.1     0       +5.8 ps   0  
 f964707  vaasa_det_eco  release 1.4 run: PASS    +22.2     0       +5.4 ps   0         0      2,697 µm²     ``release.rst``
 f964707  both           flat timing, release,    +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release.rst``
                         both tops
+fd475bf  det_tile       power recovery stage,    +10.7     0       +8.2 ps   n/a       0      5,574 µm²     ``recover.rst``
+                        sign-off slack,
+                        electrical, clocks
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all
