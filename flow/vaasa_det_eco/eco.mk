@@ -1,4 +1,4 @@
-# vaasa_det release 1.4, the τ floor as an ECO on release 1.3's routed top,
+# vaasa_det_eco, the τ floor as an ECO on the routed top of the same build,
 # included by the Makefile after the top's own rules
 
 ECO := build/vaasa_det_eco
@@ -49,14 +49,14 @@ $(ECO)/final.gds: $(call stamps,$(ECO)/final.def $(ECO)/klayout.lyt $(TOP_TILE_G
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
 	@! grep -q '^\[ERROR\]' $(ECO)/gds.log
 
-# The abstract must equal release 1.3's, since no pin or blockage moved.
+# The abstract must equal the top's, since no pin or blockage moved.
 $(ECO)/vaasa_det.lef: $(ECO)/final.odb $(ECO_FLOW_DIR)/abstract.tcl
 	$(ECO_PNR) $(ECO_FLOW_DIR)/abstract.tcl > $(ECO)/abstract.log 2>&1 || { tail -20 $(ECO)/abstract.log; exit 1; }
 
 eco-lef-vaasa_det_eco: $(ECO)/vaasa_det.lef $(TOP)/vaasa_det.lef
 	@diff -q $(TOP)/vaasa_det.lef $(ECO)/vaasa_det.lef > /dev/null \
-		&& echo "PASS  the ECO's abstract equals release 1.3's, $$(md5sum < $(ECO)/vaasa_det.lef | cut -c1-8)" \
-		|| { echo "FAIL  the ECO's abstract differs from release 1.3's"; diff $(TOP)/vaasa_det.lef $(ECO)/vaasa_det.lef | head -20; exit 1; }
+		&& echo "PASS  the ECO's abstract equals the top's, $$(md5sum < $(ECO)/vaasa_det.lef | cut -c1-8)" \
+		|| { echo "FAIL  the ECO's abstract differs from the top's"; diff $(TOP)/vaasa_det.lef $(ECO)/vaasa_det.lef | head -20; exit 1; }
 
 # Picture of the changed corner of the collector's output registers
 runs/vaasa_det_eco_region.png: LEVEL_DIR := $(ECO)
