@@ -72,3 +72,10 @@ proc pnr_repair_hold {margin buffer_percent missed_only} {
   set only [expr {$missed_only ? "-hold_missed_only" : ""}]
   repair_timing -hold -hold_margin $margin {*}$only -max_buffer_percent $buffer_percent
 }
+
+# Activity of every pin on a test, from a VCD of the block's ports: the
+# netlist is simulated from those inputs and each pin keeps the toggle rate
+# and duty that it had, for the timer's get_property activity.
+proc pnr_workload_activity {vcd report} {
+  report_power_profile -input_vcd $vcd > $report
+}
