@@ -95,3 +95,10 @@ proc pnr_trial_end {keep} {
     end_trial -undo
   }
 }
+
+# Activity of every pin on a test, from a VCD of the block's ports: the
+# netlist is simulated from those inputs and each pin keeps the toggle rate
+# and duty that it had, for the timer's get_property activity.
+proc pnr_workload_activity {vcd report} {
+  report_power_profile -input_vcd $vcd > $report
+}
