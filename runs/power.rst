@@ -152,3 +152,88 @@ hold +7.5 ps, mean arrival 213.2/155.5/122.3 ps at SS/TT/FF (release 1.4:
 38.8 ps. The top rebuilt on it (``build/so/D_top``, ``--only clocks``):
 port skew 30.1 ps at SS against 22.0 ps in release 1.4 (limit 35.45 ps),
 mean arrival 432.0/323.3/262.8 ps.
+
+Recovery after routing
+----------------------
+
+The stage and its first run on release 1.4's tree are in ``recover.rst``
+(14.752 to 14.601 mW, 2,303 cells resized, 190 buffers removed). On the
+kept tree D it removed 312 hold and repair buffers in two attempts, and the
+router's sizing pass was taken back whole both times: it reached 2,808
+smaller cells but left one end 5 fs under the setup margin, and its own
+check then undoes everything (the same with the aim 0.5 ps and 2 ps past
+the margin). The tile went from 14.190 to 14.142 mW (run J), setup at SS
+from +25.2 to +4.9 ps in the flow, and flat timing of the top from
++13.3/+7.3 ps to +4.9/+3.2 ps. The stage is kept, since its saving comes
+with timing met at both levels, but it spends most of the tile's setup
+margin for 0.05 mW.
+
+Placement of the busy nets
+--------------------------
+
+``wire.rst`` holds the measurement: of 5.84 mW of switching, 1.49 mW is
+wire capacitance, and the nets that the plan names carry 0.49 mW of it.
+Weighting each net by its toggle rate on the workload brought release
+1.4's tile to 14.242 mW (0.51 mW less, 0.25 mW of it in the clock tree,
+whose busy branches drew their registers together). The weights were not
+carried into the flow: global placement with them stopped making progress
+in a clean build, three times, after 7 to 15 minutes, and the cause was
+not found. The lever is therefore not in release 1.5, and it has no flat
+timing or sign-off timing on record.
+
+Slack given to power in every repair
+------------------------------------
+
+The router can spend slack above its targets on area and power in every
+placement and repair step (run I, tree D). It read 13.868 mW, 0.32 mW under
+D, with the tile's timing met (+5.4 ps setup in the flow), but the top's
+tree then clocked the top's registers 26 ps after the tiles' and flat
+timing missed hold at FF by 5.1 ps. Dropped.
+
+Result
+------
+
+Release 1.5's tile is tree D with the recovery stage (run J, ``make
+power-det_tile``, ``build/power/J_recover``). Its breakdown is
+``power/breakdown-1.5.rst``:
+
+===================================  =======  =======  ========
+unit                                 1.4      1.5      change
+===================================  =======  =======  ========
+lanes 0 to 3                         6.022    6.061    +0.039
+accumulators                         2.059    2.074    +0.015
+clock-tree buffers                   2.681    2.167    −0.514
+repair buffers                       0.950    0.906    −0.045
+residual                             0.690    0.702    +0.012
+logic rebuilt by repair              0.597    0.497    −0.100
+tile level: port registers and glue  0.562    0.568    +0.006
+hold buffers                         0.319    0.297    −0.022
+sequencer                            0.261    0.261    0
+register file                        0.192    0.200    +0.008
+clock gates                          0.147    0.137    −0.010
+other rows                           0.271    0.272    +0.001
+sum, sign-off's power_mw             14.752   14.142   −0.610
+===================================  =======  =======  ========
+
+Sign-off's split moved from internal 8.832, switching 5.838, clock 2.828
+mW to 8.435, 5.627 and 2.304 mW; the registers stay at 5.8 mW.
+
+The goal of 13.27 mW is missed by 0.87 mW and listed in
+``signoff/pending``. Three levers were tried, each measured on its own:
+the clock tree (0.56 mW kept of up to 0.99 mW seen), recovery after
+routing (0.05 mW on the kept tree) and activity-weighted placement
+(0.51 mW on release 1.4's tree, not carried into the flow). What limits
+the figure:
+
+- 5.8 mW, 41% of the tile, is in its 6,163 registers: their clock pins
+  and data, which the RTL and its clock gating fix.
+- Smaller trees than D saved up to 0.2 mW more, but each moved the top's
+  clock balance against the tiles by 8 to 26 ps, and flat timing failed.
+  The top's tree is built anew on every change to the tile's views, and
+  where it puts its own registers against the tiles' varied by ±25 ps
+  between candidates with similar trees.
+- The recovery stage finds little slack above its margins on tree D.
+
+What was not checked: the placement weights and slack-for-power runs have
+no sign-off timing; candidates A to H had power, route timing and flat
+timing only, and D and J alone had sign-off's slack and clocks checks.
