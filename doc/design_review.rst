@@ -12,7 +12,9 @@ lane read trees; its fix is the RTL change of release 1.2. Case 20 was
 found in the hand-off of release 1.2, whose top pins moved between
 releases; its fix is the fixed pin plan of release 1.3. Cases 21 to 23
 come from a reading of the plan for release 1.4, the τ floor made as an ECO
-on release 1.3's routed top. The table keeps each finding, the fix that is
+on release 1.3's routed top. Cases 24 to 28 come from a reading of
+release 1.4 and of the plan for release 1.5, the tile's power recovery.
+The table keeps each finding, the fix that is
 now in the specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
 
@@ -78,4 +80,25 @@ their plusargs, as in the verification plan.
 23   nothing checks that the ECO's configuration includes the     medium    the ECO level's limits are locked under its own name, equal    sign-off ``lock`` of vaasa_det_eco, which fails
      top's limits, since the lock check passes a configuration              to the top's, and its own targets stay goals in the            on a configuration of that name that leaves the
      whose name has no locked limits file                                   project's configuration                                        locked file out
+24   the block's power counts the 18 SRAMs twice: sign-off adds  medium    the README and the integration notes give the block's power     ``make block-power`` (``scripts/block_power``) on
+     the specification's full-rate figure to the power that                both as sign-off counts it, with the SRAM part split, and by    the release run's folders, which fails where the
+     each SRAM's Liberty view already gives, so release 1.4's              the specification's method: eight tiles, the top's own cells    parts do not add up to sign-off's figures
+     block read 280.72 mW with 153.2 mW in the SRAMs against 52            and 52 mW
+     mW
+25   a narrower bank enable fails the locked bound checkers,     high      release 1.5 changes the implementation alone; rtl/ and tb/      sign-off ``lock`` at every level, and the bench
+     which compare every enable with its equation in every                 stay release 1.3's and no enable changes                        and four-state runs at every level
+     cycle, and where no checker watches, a mutant that holds
+     the new term at 1 survives
+26   a recovery stage that sizes down to the routed margins (0   high      the recovery stage keeps the pre-route margins, setup 5 ps and  the stage's own check after rerouting, which fails
+     ps setup, 5 ps hold) leaves the tile near 0 ps setup and              hold 10 ps at SS and FF in both modes, and removes a buffer     on a broken end; sign-off ``slack`` of the tile;
+     +2.3 ps hold, negative in flat timing of the top                      only where every end it serves stays above them                 ``flat-timing`` and ``flat-timing-eco`` in ``make
+                                                                                                                                           signoff``
+27   make signoff and CI compared the rebuilt tile and top with  medium    the release 1.3 digests are retired from CI, from make signoff  CI at the first landing that changed the tile;
+     release 1.3's DEF MD5s and GDS digests, so the first                  and from the README; the ECO's ``frozen`` check keeps           ``runs/release.rst``
+     change to the tile fails every landing                                comparing with the top of the same build; the release record
+                                                                           gives release 1.5's digests
+28   the tile's clock insertion sets the top's balance and flat  medium    every clock-tree candidate is taken through the top and flat    candidate table in ``runs/power.rst`` (five
+     timing's port reference, so a smaller tree can turn flat              timing in func and shift at SS and FF, and kept only with both  candidates failed flat timing); CI steps
+     timing negative while both levels pass alone                          met; CI runs flat timing of both tops; the insertion at each    ``flat-timing`` and ``flat-timing-eco``
+                                                                           corner and the offset are recorded
 ===  ==========================================================  ========  ==============================================================  ==================================================
