@@ -69,6 +69,16 @@ f964707  both           flat timing, release,    +17.6     0       +8.0 ps   n/a
 fd475bf  det_tile       power recovery stage,    +10.7     0       +8.2 ps   n/a       0      5,574 µm²     ``recover.rst``
                         sign-off slack,
                         electrical, clocks
+eb6427f  det_tile       power on the workload,   n/a       n/a     n/a       n/a       n/a    5,621 µm²     ``power.rst``
+                        release 1.4: 14.752 mW
+33b7e55  det_tile       clock tree D, sign-off   +29.4     0       +7.5 ps   n/a       n/a    5,552 µm²     ``power.rst``
+                        timing: 14.190 mW
+33b7e55  both           flat timing, tree D      +13.3     0       +7.3 ps   n/a       n/a    n/a           ``power.rst``
+6ef6e59  det_tile       activity weights on a    +26.4     0       +8.0 ps   n/a       0      n/a           ``wire.rst``
+                        scratch tile: 14.242 mW
+eaa4469  det_tile       tree D and recovery (J)  +4.9      0       +8.2 ps   n/a       0      5,524 µm²     ``power.rst``
+                        in the flow: 14.142 mW
+eaa4469  both           flat timing, J           +4.9      0       +3.2 ps   n/a       n/a    n/a           ``power.rst``
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all
