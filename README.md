@@ -178,15 +178,18 @@ step.
 |---|---|
 | `make ci` | the checks of every landing, ending in a line `N passed, N failed` (the test command) |
 | `make gds-det_tile views-det_tile` | the tile from RTL to GDS and its routed LEF, Liberty and SPEF |
-| `make gds-vaasa_det` | release 1.3's top from RTL to GDS, with the tile's views |
-| `make eco-vaasa_det_eco gds-vaasa_det_eco` | the release 1.4 ECO on release 1.3's routed top, its views and GDS, and the list of changed cells and nets |
+| `make gds-vaasa_det` | the top from RTL to GDS, with the tile's views |
+| `make eco-vaasa_det_eco gds-vaasa_det_eco` | the τ floor ECO on the routed top of the same build, its views and GDS, and the list of changed cells and nets |
 | `make eco-sources` | the patched copy of the RTL and model under `build/vaasa_det_eco/src` and the cases regenerated from it |
 | `make eco-bench eco-midreset eco-floor eco-xcheck` | the bench on the patched copy, the midreset check of both RTL versions, the collector's τ floor unit bench, the four-state reset check |
 | `make equiv-vaasa_det_eco` | equivalence of the ECO's netlist with the patched RTL |
-| `make frozen-layouts` | the tile's and release 1.3 top's DEF and GDS against release 1.3's digests |
-| `make signoff` | the tile and release 1.3's top rebuilt, the ECO, the sign-off command on all three, then the own scripts; one line a step, and failure at the end if any step failed |
+| `make signoff` | the tile and the top rebuilt, the ECO, the sign-off command on all three, then the own scripts; one line a step, and failure at the end if any step failed |
 | `make handoff` | the integration views of the tile and the ECO's top in `build/handoff`, each read back |
-| `make flat-timing` | flat timing of the top with the eight routed tiles, func and shift at SS and FF |
+| `make flat-timing` | flat timing of the top with the eight routed tiles, func and shift at SS and FF, and the tile-to-top clock offset |
+| `make power-det_tile` | sign-off's power check alone on the routed tile (or on `POWER_LAYOUT`), and its power summed by unit (`scripts/power_breakdown`) |
+| `make arrival-det_tile` | the routed tile's mean clock arrival at SS, TT and FF |
+| `make block-power` | the block's power as sign-off counts it and by the specification's method, from the release run's folders |
+| `make recover-det_tile` | the tile's power recovery stage after routing, with its list of changes in `build/det_tile/recover.rpt` |
 | `make hold-census` | the top's hold buffers counted by the pin their chain ends on |
 | `make extraction-gap` | the flow's extraction against sign-off's on the routed top, after a sign-off run of the top |
 | `make lane-counts` | cell counts of the tile at L = 2, 3 and 4 |
