@@ -161,6 +161,63 @@ read_constraints
 pnr_repair_routed 0 $routed_hold_margin {-skip_vt_swap} $route_args 1
 set ::env(SIGNOFF_MODE) func
 read_constraints
+
+# Port hold buffers to the faster flavour
+# The trim above reads timing before its nets are routed again, and the
+# routed repair then pads the ends that it left short with whole buffers,
+# so those paths end several ps over the hold margin. Each buffer on an
+# input port path takes the flavour of its own size that gives the most
+# setup while the path keeps the margin in both modes. The flavours share
+# one footprint, so no net is routed again.
+set flavour_swaps {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set chain [port_chain $bterm]
+  if {$chain eq ""} continue
+  lassign $chain buffers end
+  set pin [get_pins [literal [[$end getInst] getName]]/D]
+  if {[path_slack $pin min fast] eq "" || [path_slack $pin max slow] eq ""} continue
+  foreach inst [lreverse $buffers] {
+    if {[$inst isDoNotTouch]} continue
+    set name [literal [$inst getName]]
+    set original [[$inst getMaster] getName]
+    if {![regexp {^(.*_)([A-Z]+)$} $original -> stem]} continue
+    set best $original
+    set best_setup [path_slack $pin max slow]
+    foreach flavour $vt_flavours {
+      set candidate $stem$flavour
+      if {$candidate eq $original || [[ord::get_db] findMaster $candidate] eq "NULL"} continue
+      replace_cell $name $candidate
+      set setup [path_slack $pin max slow]
+      if {[path_slack $pin min fast] >= $routed_hold_margin && $setup > $best_setup} {
+        set best $candidate
+        set best_setup $setup
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $original} {
+      lappend flavour_swaps [list $name $original $pin]
+    }
+  }
+}
+
+# Shift mode times the same paths against its own reference, so a swap
+# that leaves an end under the margin there is taken back.
+unset_case_analysis [get_ports $scan_enable]
+set ::env(SIGNOFF_MODE) shift
+read_constraints
+set taken_back 0
+foreach swap [lreverse $flavour_swaps] {
+  lassign $swap name original pin
+  if {[path_slack $pin min fast] < $routed_hold_margin} {
+    replace_cell $name $original
+    incr taken_back
+  }
+}
+set ::env(SIGNOFF_MODE) func
+read_constraints
+puts "route: on input port paths, [llength $flavour_swaps] buffers took a faster flavour,\
+  $taken_back of them taken back for shift mode"
 check_placement
 global_connect
 pnr_check_routes $build_dir/route_drc_check.rpt
