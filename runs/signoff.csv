@@ -18,11 +18,11 @@ vaasa_det,core_area_um2,121886
 vaasa_det,die_area_um2,123527
 vaasa_det,excepted_endpoints,4
 vaasa_det,exceptions,3
-vaasa_det,hold_slack_ns,0.006246
+vaasa_det,hold_slack_ns,0.006103
 vaasa_det,max_delays_ns,0.354
 vaasa_det,period_ns,0.709
 vaasa_det,power_mw,280.723
-vaasa_det,setup_slack_ns,0.003229
+vaasa_det,setup_slack_ns,0.020011
 vaasa_det,synth_cells,8257
 vaasa_det,timed_endpoints,25728
 vaasa_det,wire_length_um,342040
@@ -32,11 +32,11 @@ vaasa_det_eco,core_area_um2,121886
 vaasa_det_eco,die_area_um2,123527
 vaasa_det_eco,excepted_endpoints,4
 vaasa_det_eco,exceptions,3
-vaasa_det_eco,hold_slack_ns,0.006246
+vaasa_det_eco,hold_slack_ns,0.006103
 vaasa_det_eco,max_delays_ns,0.354
 vaasa_det_eco,period_ns,0.709
 vaasa_det_eco,power_mw,280.723
-vaasa_det_eco,setup_slack_ns,7.2e-05
+vaasa_det_eco,setup_slack_ns,0.016854
 vaasa_det_eco,synth_cells,8271
 vaasa_det_eco,timed_endpoints,25728
 vaasa_det_eco,wire_length_um,342088
