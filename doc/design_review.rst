@@ -14,6 +14,7 @@ releases; its fix is the fixed pin plan of release 1.3. Cases 21 to 23
 come from a reading of the plan for release 1.4, the τ floor made as an ECO
 on release 1.3's routed top. Cases 24 to 28 come from a reading of
 release 1.4 and of the plan for release 1.5, the tile's power recovery.
+Case 29 was found in the top rebuilt on release 1.5's tile.
 The table keeps each finding, the fix that is
 now in the specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
@@ -101,4 +102,8 @@ their plusargs, as in the verification plan.
      timing's port reference, so a smaller tree can turn flat              timing in func and shift at SS and FF, and kept only with both  candidates failed flat timing); CI steps
      timing negative while both levels pass alone                          met; CI runs flat timing of both tops; the insertion at each    ``flat-timing`` and ``flat-timing-eco``
                                                                            corner and the offset are recorded
+29   the top's port hold trim reads timing before its nets are   medium    after the routed repair, each buffer on an input port path      sign-off ``slack`` of both tops and flat timing,
+     routed again, and the routed repair then pads the ends it             takes the Vt flavour of its size that gives the most setup      ``runs/top.rst`` (ECO +0.07 to +16.9 ps setup);
+     left short with whole buffers; on release 1.5's tile the              while hold keeps the routed margin in both modes; the flavours  the release run
+     ECO's input port setup fell to +0.07 ps at sign-off                   share a footprint, so nothing is routed again
 ===  ==========================================================  ========  ==============================================================  ==================================================

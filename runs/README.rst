@@ -60,11 +60,11 @@ cc77895  det_tile       release 1.3 run: PASS    +26.8     0       +8.4 ps   0  
 cc77895  vaasa_det      release 1.3 run: PASS    +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release-1.3.rst``
 cc77895  both           flat timing, release     +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release-1.3.rst``
 2552802  vaasa_det_eco  whole sign-off, record   +22.2     0       +5.4 ps   0         0      2,697 µm²     ``eco.rst``
-f964707  det_tile       release 1.4 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release.rst``
-f964707  vaasa_det      release 1.4 run, 1.3     +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release.rst``
+f964707  det_tile       release 1.4 run: PASS    +26.8     0       +8.4 ps   0         0      5,586 µm²     ``release-1.4.rst``
+f964707  vaasa_det      release 1.4 run, 1.3     +24.1     0       +5.8 ps   0         0      2,696 µm²     ``release-1.4.rst``
                         top: PASS
-f964707  vaasa_det_eco  release 1.4 run: PASS    +22.2     0       +5.4 ps   0         0      2,697 µm²     ``release.rst``
-f964707  both           flat timing, release,    +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release.rst``
+f964707  vaasa_det_eco  release 1.4 run: PASS    +22.2     0       +5.4 ps   0         0      2,697 µm²     ``release-1.4.rst``
+f964707  both           flat timing, release,    +17.6     0       +8.0 ps   n/a       n/a    n/a           ``release-1.4.rst``
                         both tops
 fd475bf  det_tile       power recovery stage,    +10.7     0       +8.2 ps   n/a       0      5,574 µm²     ``recover.rst``
                         sign-off slack,
@@ -79,6 +79,14 @@ eb6427f  det_tile       power on the workload,   n/a       n/a     n/a       n/a
 eaa4469  det_tile       tree D and recovery (J)  +4.9      0       +8.2 ps   n/a       0      5,524 µm²     ``power.rst``
                         in the flow: 14.142 mW
 eaa4469  both           flat timing, J           +4.9      0       +3.2 ps   n/a       n/a    n/a           ``power.rst``
+eaa4469  vaasa_det_eco  sign-off timing on J's    +0.07     0       +6.2 ps   n/a       n/a    n/a           ``top.rst``
+                        tile
+130e660  vaasa_det      sign-off timing, input   +20.0     0       +6.1 ps   n/a       n/a    n/a           ``top.rst``
+                        port flavours
+130e660  vaasa_det_eco  sign-off timing, input   +16.9     0       +6.1 ps   n/a       n/a    n/a           ``top.rst``
+                        port flavours
+130e660  both           flat timing, input port  +4.9      0       +2.8 ps   n/a       n/a    n/a           ``top.rst``
+                        flavours
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -14,7 +14,7 @@ run ``signoff run signoff/vaasa_det_eco.toml -j 4 --record --out
 build/so-eco-1`` on it, whose figures commit 2552802 recorded. The release
 run at commit f964707 rebuilt the same ECO layout byte for byte (final DEF
 MD5 7e4c79d8c68cfac045aafad6cd646993) and signed it off with the same
-figures (``release.rst``).
+figures (``release-1.4.rst``).
 
 The change in the layout
 ------------------------

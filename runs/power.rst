@@ -234,6 +234,10 @@ the figure:
   between candidates with similar trees.
 - The recovery stage finds little slack above its margins on tree D.
 
+The top built on this tile first kept only +0.07 ps of setup at the ECO's
+input ports; ``top.rst`` gives the cause and the fix in the top's route
+stage, which brought it to +16.9 ps.
+
 What was not checked: the placement weights and slack-for-power runs have
 no sign-off timing; candidates A to H had power, route timing and flat
 timing only, and D and J alone had sign-off's slack and clocks checks.

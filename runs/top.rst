@@ -22,8 +22,9 @@ slow at FF for hold and is short of time at SS. Its six hold buffers cost
 The port hold trim after detailed routing reads timing before the nets it
 changes are routed again. In this build it swapped 527 buffers for faster
 ones, and the routed layout then read hold at −9.0 ps. The routed repair
-restored the margin with 69 whole BUFx2 buffers on 73 ends, which left
-those paths 5 to 10 ps over the 8 ps margin and cost their setup.
+restored the margin with 69 whole buffers on 73 ends. That left
+``obs_data[63]``'s path, for one, 9.6 ps over the 8 ps margin, paid for in
+setup.
 
 Fix
 ---
@@ -38,24 +39,27 @@ again. The route log reads::
     route: on input port paths, 527 hold buffers swapped for faster ones and 0 removed
     route: on input port paths, 184 buffers took a faster flavour, 0 of them taken back for shift mode
 
-================================================  ==============  ==============
-figure                                            J               K (130e660)
-================================================  ==============  ==============
+=================================================  ===============  ================
+figure                                             J                K (130e660)
+=================================================  ===============  ================
 obs_data[63] to in_data_q[63], flow, setup / hold  +8.3 / +17.6 ps  +32.3 / +11.2 ps
-top, sign-off setup / hold                        +3.2 / +6.2 ps  +20.0 / +6.1 ps
-ECO, sign-off setup / hold                        +0.07 / +6.2 ps +16.9 / +6.1 ps
-flat timing, top, setup / hold                    +4.9 / +3.2 ps  +4.9 / +2.8 ps
-flat timing, ECO, setup / hold                    +4.9 / +3.2 ps  +4.9 / +3.1 ps
-SLVT share, ECO                                   n/a             18.51%
-================================================  ==============  ==============
+top, sign-off setup / hold                         +3.2 / +6.2 ps   +20.0 / +6.1 ps
+ECO, sign-off setup / hold                         +0.07 / +6.2 ps  +16.9 / +6.1 ps
+flat timing, top, setup / hold                     +4.9 / +3.2 ps   +4.9 / +2.8 ps
+flat timing, ECO, setup / hold                     +4.9 / +3.2 ps   +4.9 / +3.1 ps
+SLVT share, ECO                                    not measured     18.51%
+=================================================  ===============  ================
 
-Sign-off's figures are from ``--only slack,clocks,electrical`` runs on the
-working build (``build/so/K_top``, ``build/so/K_eco``), all three checks
-passing at both tops. The flat figures are ``make flat-timing`` and ``make
-flat-timing-eco``. Flat hold fell by 0.4 ps at the top, on
-``chan_data[36]`` into ``u_hfeed.u_chan.port_data_q[36]``, whose margin
-flat timing reads about 5 ps under the top's own, because the tiles'
-registers come 6.9 ps before the top's at FF.
+K's sign-off figures are from ``--only slack,clocks,electrical`` runs on
+the working build (``build/so/K_top``, ``build/so/K_eco``), all three
+checks passing at both tops, and from the record runs that renewed both
+tops' rows in ``signoff.csv``. J's are from sign-off record runs with the
+slack check on J's build, which was not kept. The flat figures are ``make
+flat-timing`` and ``make flat-timing-eco``. Flat hold fell by 0.4 ps at the top. Its
+worst end is now ``chan_data[36]`` into ``u_hfeed.u_chan.port_data_q[36]``,
+at +2.8 ps flat against +7.7 ps in the flow's timing of the top alone,
+because flat timing's reference counts the tiles' registers, which come
+6.9 ps before the top's at FF.
 
 Not checked
 -----------
