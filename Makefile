@@ -202,6 +202,7 @@ include flow/vaasa_det_eco/eco.mk
 include flow/lanes.mk
 include flow/handoff.mk
 include tests/tests.mk
+include tests/slicer_sum.mk
 include eco/eco.mk
 include ci.mk
 

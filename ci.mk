@@ -47,7 +47,7 @@ early-vaasa_det: $(TOP)/place.odb
 # Flat timing of each top follows the step that routed it, so that a tile
 # whose clock insertion moves away from the top's tree fails at landing.
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
-	eco-midreset eco-floor flow-ci gate-det_tile gate-vaasa_det flat-timing equiv-det_tile equiv-vaasa_det \
+	eco-midreset eco-floor slicer-sum flow-ci gate-det_tile gate-vaasa_det flat-timing equiv-det_tile equiv-vaasa_det \
 	early-det_tile early-vaasa_det scan-shift scan-capture eco-vaasa_det_eco flat-timing-eco pins-vaasa_det_eco \
 	equiv-vaasa_det_eco
 
@@ -74,7 +74,7 @@ ci:
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
 	build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco scan-shift scan-shift-eco \
-	scan-capture xcheck eco-xcheck eco-midreset eco-floor equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
+	scan-capture xcheck eco-xcheck eco-midreset eco-floor slicer-sum equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
 	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
 
 .PHONY: signoff build-vaasa_det_eco $(SIGNOFF_STEPS)

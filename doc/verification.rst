@@ -532,7 +532,14 @@ Bit 0 of the slicer's first carry-save row stuck at 1 (mutant 29 of the
 tile's first draw) was proved equivalent in one sign-off run and left
 undecided in others, where it counts as a survivor. The second row is a
 carry row whose bit 0 is always 0, so the forced bit never carries into
-bits 19 to 8, from which x̂ is taken.
+bits 19 to 8, from which x̂ is taken. Release 1.5's run drew it again, as
+mutant 28, left it undecided, and caught 29 of 30. ``make slicer-sum``
+(``tests/run_slicer_sum``, in ``make signoff`` and CI) checks one slicer
+alone: 22,468 vectors, directed and random, whose sum of clipped ramps
+plus the rounding constant 2⁷ and whose slope count the bench computes
+from the specification. Every low byte of the total occurs. The target
+also runs the bench on a copy with that bit stuck at 1 and fails unless
+the copy fails.
 
 The two points that coverage misses serve L = 3 only: the clamp of the last
 entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
