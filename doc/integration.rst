@@ -7,12 +7,33 @@ Sixteen blocks carry one 100 MHz carrier's uplink. This page is for the
 engineer who places the block in the SoC: what the block needs at its edge,
 what it gives back, and what the hand-off views hold.
 
-Release 1.4 of the block is release 1.3's routed layout with one
-functional ECO at the soft port, described in the next section. It comes
-from one release run from a clean checkout (``runs/release.rst``), which
-gives the sign-off verdicts of the tile, of release 1.3's top and of the
-ECO's top. Unless a line says otherwise, the figures on this page come from
-that run and describe the ECO's top.
+Release 1.5 of the block has release 1.4's RTL, pins, outline, port
+budgets and τ floor ECO, on a tile whose layout draws less power and a top
+rebuilt around it. It comes from one release run from a clean checkout
+(``runs/release.rst``), which gives the sign-off verdicts of the tile, of
+the top and of the ECO's top. Unless a line says otherwise, the figures on
+this page come from that run and describe the ECO's top.
+
+What changed in release 1.5
+---------------------------
+
+The tile's clock tree was rebuilt with fewer and smaller buffers, and a
+stage after routing sizes down cells and removes hold and repair buffers
+where every path keeps the pre-route margins. The tile reads 14.142 mW on
+the workload against 14.75 mW in release 1.4 (``runs/power.rst``). Its
+logic, pins and outline are unchanged. For the SoC this means:
+
+* the tile's views are new files. The clock insertion of the tile grew
+  (213.3, 155.5 and 122.3 ps at SS, TT and FF, against 195.0, 143.0 and 113.9 ps),
+  and the block's insertion delay in section Clock moved with it;
+* the top was built again on those views with the same RTL, floorplan and
+  pins, and release 1.4's ECO was applied to it again. The top's netlist,
+  SPEF, constraints, LEF and GDS are new files and must replace release
+  1.4's together. The constraints name a new reference register
+  (``u_rfeed.g_resid[4].rb_q[43]``);
+* the pins and the outline are release 1.4's, and every pin matches
+  section Pin places;
+* the block's power is given two ways in section Power.
 
 What changed in release 1.4
 ---------------------------
@@ -161,18 +182,32 @@ core_clk by sign-off at each corner:
 ======  ====================  ==============================================
 corner  insertion delay (ps)  source
 ======  ====================  ==============================================
-SS      408.5                 ``clock_arrival_core_clk_func_SS_ns``
-TT      307.9                 ``clock_arrival_core_clk_func_TT_ns``
-FF      251.8                 ``clock_arrival_core_clk_func_FF_ns``
+SS      445.7                 ``clock_arrival_core_clk_func_SS_ns``
+TT      337.7                 ``clock_arrival_core_clk_func_TT_ns``
+FF      276.6                 ``clock_arrival_core_clk_func_FF_ns``
 ======  ====================  ==============================================
 
 These figures are from the ECO top's sign-off report of the release run
-(``build/signoff/vaasa_det_eco/report.json``), equal to release 1.3's to
-0.1 ps, and move with every new clock tree. They are the same in both
-modes. The same run measured a port skew of 22.0 ps at SS in func mode
-(15.1 ps at TT, 12.0 ps at FF), the largest
-distance of the 269 port registers' arrivals from the mean, against the
-specification's 35.45 ps.
+(``build/signoff/vaasa_det_eco/report.json``). Release 1.4's were 408.5,
+307.9 and 251.8 ps; they grew with the tile's own insertion, and they move
+with every new clock tree. They are the same in both modes. The same run
+measured a port skew of 21.6 ps at SS in func mode (17.7 ps at TT,
+15.5 ps at FF), the largest distance of the 270 port registers' arrivals
+from the mean, against the specification's 35.45 ps.
+
+The tile's own clock, for flat timing with the tile's netlist and SPEF:
+
+======  ==========================  =========================
+corner  tile mean arrival (ps)      tile port skew, func (ps)
+======  ==========================  =========================
+SS      213.3 (release 1.4: 195.0)  11.3
+TT      155.5 (143.0)               7.7
+FF      122.3 (113.9)               6.0
+======  ==========================  =========================
+
+The tile's clock slew at TT is 38.9 ps (60 ps allowed), from the tile's
+sign-off report of the same run. In flat timing the tiles' registers come
+3.7 ps (SS) and 6.9 ps (FF) before the top's own.
 
 In the hand-off constraints the mean arrival is stood for by one register of
 the routed top, the one nearest the mean at every corner, which every port
@@ -280,30 +315,35 @@ the levels, since their drops add:
 =========  =========  =============================  ==============================
 level      share      measured VDD / VSS             run
 =========  =========  =============================  ==============================
-top        2.5%       1.36% / 1.21%                  release run
-tile       0.5%       0.17% / 0.18%                  release run
+top        2.5%       1.43% / 1.21%                  release run
+tile       0.5%       0.13% / 0.13%                  release run
 =========  =========  =============================  ==============================
 
 Sign-off's static analysis of the top feeds each rail at points under the
 assumed bumps (``signoff/vaasa_det.power.toml``, written by the flow's IR
-run). Power on the workload at the typical corner:
+run). Power on the workload at the typical corner comes two ways
+(``make block-power`` on the release run's reports):
 
-=====================================  =========  ==============================
-part                                   power      run
-=====================================  =========  ==============================
-one tile                               14.75 mW   release run, tile
-block (top and eight tiles)            280.7 mW   release run, top
-top level with its 18 SRAMs            162.7 mW   the block less eight tiles
-top level's own cells                  9.5 mW     release run, top: clock,
-                                                  sequential and combinational
-=====================================  =========  ==============================
+=============================  =====================  ====================
+part                           as sign-off counts it  by the specification
+=============================  =====================  ====================
+eight tiles (8 × 14.142 mW)    113.14 mW              113.14 mW
+top level's own cells          9.51 mW                9.51 mW
+18 SRAMs, their Liberty views  101.24 mW              not counted
+18 SRAMs at full rate          52.00 mW               52.00 mW
+block                          275.88 mW              174.65 mW
+=============================  =====================  ====================
 
-The top's sign-off counts each det_tile instance with the 14.75 mW of the
-tile's own run, in power and in IR. The SRAMs have typical views only,
-so their power, the IR figures that include it and the top's totals are
-estimates: sign-off's power and IR analyses know of them only what their
-Liberty views and the specification's figures at full rate state (2 mW for
-each 256x32, 3 mW for each 256x64 and 3.5 mW for each 128x64 macro).
+The specification's method counts the tiles, the top's own cells and the
+specification's full-rate figure of each SRAM (2 mW for each 256x32, 3 mW
+for each 256x64 and 3.5 mW for each 128x64 macro). Sign-off adds that
+figure to the power that the kit's Liberty view of each SRAM already
+gives, so its SRAM figure is about three times the specification's, and
+the IR figures above rest on it. The top's sign-off counts each det_tile
+instance with the tile's own run, in power and in IR. The SRAMs have
+typical views only, so every figure that includes them is an estimate.
+Release 1.4 read 280.72 mW as sign-off counts it and 179.48 mW by the
+specification's method, with 14.752 mW in each tile.
 
 Hand-off views
 --------------
@@ -407,8 +447,8 @@ put 1,254 of the 1,256 figures outside it.
 What was not checked
 --------------------
 
-* Sign-off's DRC ran its deck on a sample of windows (36 of the tile's 96,
-  250 of the top's 1,250), and the kit has no device-level LVS deck: LVS
+* Sign-off's DRC ran its deck on a sample of windows (36 of the tile's 108,
+  260 of the top's 1,300), and the kit has no device-level LVS deck: LVS
   traced the metal and vias to the cells' pins.
 * Crosstalk is not analysed by sign-off. The layout keeps the router's
   cures against it on nets into and over the tiles.

@@ -12,53 +12,79 @@ instances of one logic-only tile, `det_tile`, under the top level
 The picture shows the routed top level: the north row of tiles, the spine
 with the residual, observation and H macros, and the mirrored south row.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 changes one field at the soft port: the τ field of the soft
-word (bits 23:8) carries max(τ₅, 1), because the demapper behind the port
-scales each soft symbol by the reciprocal of τ from a table with no entry
-for zero, and τ₅ = 0 follows every reset that gets no variance packet. The
-change is a functional ECO on release 1.3's routed top: five gates beside
-soft_data[8]'s register, 21 nets routed again, no start cell moved, and the
-pins, outline, abstract LEF, clock tree and tiles unchanged. The RTL, the
-testbench and release 1.3's flow scripts are frozen. The change to the
-collector and to the model lives as a patch in `eco/`, which make applies
-to a copy under `build/`, and make regenerates every test case from the
-patched model into that copy. [runs/eco.rst](runs/eco.rst) records the
-ECO and [runs/release.rst](runs/release.rst) the release run.
+Release 1.5 lowers the tile's power on the workload by implementation
+alone, with the RTL, the testbench, the outline, the pins and every timing
+limit kept. The tile's clock tree has fewer and smaller buffers, and a
+stage after routing sizes cells down and removes hold and repair buffers
+wherever every path keeps the pre-route margins. The top was built again
+on the new tile's views, and release 1.4's τ floor ECO was applied to it
+again. [runs/power.rst](runs/power.rst) records the breakdown and each
+lever, [runs/top.rst](runs/top.rst) the top on the new tile and
+[runs/release.rst](runs/release.rst) the release run.
 
-<img src="runs/vaasa_det_eco_region.png" width="400" alt="the five ECO cells beside soft_data[8]'s register">
+**Release 1.5 is not signed off.** One `make signoff` on a clean
+checkout of commit f1a54b3, with an empty `build/`, ends SIGNOFF OPEN at
+all three levels, and the open item is the same at each: the tile's power
+goal of 13.27 mW, which the tile misses at 14.142 mW and which is listed
+in `signoff/pending`. `det_tile` passed its other 27 checks. At
+`vaasa_det` (29 passed) and `vaasa_det_eco` (30 passed, `frozen`,
+`record` and all six goals included) the one open check is `levels`,
+which carries the tile's open goal up to the top. The run rebuilt the
+tile, the top and the ECO from RTL to GDS and then ran every own script:
+flat timing of both tops with the eight routed tiles, the scan shift
+through all 36 chains of both, the scan capture, the four-state reset
+check of both RTL versions, the midreset check, the collector's τ floor
+unit test, equivalence of the ECO's netlist with the patched RTL, the
+floorplan, pin and abstract checks and the SLVT share: 22 steps, none
+failed. `make handoff` in the same checkout then read back every view of the ECO's top
+and the tile, 11 of 11 in 281 s, with no document written again after the run. Hand-off goes on from this routed layout.
 
-**Release 1.4 is signed off: SIGNOFF PASS at `det_tile` (28 checks
-passed), at release 1.3's `vaasa_det` (30 passed) and at the ECO's
-`vaasa_det_eco` (31 passed, `frozen`, `levels`, `record` and all six goals
-included), from one `make signoff` on a clean checkout of commit f964707**
-with an empty `build/`. The run rebuilt the tile and release 1.3's top
-from RTL to GDS, checked that both equal release 1.3's layouts, ran the
-ECO on that top, and then every own script: flat timing of both tops with
-the eight routed tiles, the scan shift through all 36 chains of both, the
-scan capture, the four-state reset check of both RTL versions, the
-midreset check, the collector's τ floor unit test, equivalence of the
-ECO's netlist with the patched RTL, the floorplan, pin and abstract checks
-and the SLVT share. `make handoff` in the same checkout then read back
-every view of the ECO's top and the tile, 11 of 11, with no document
-written again after the run.
+The power goal was missed after the plan's three levers and one more
+attempt, each measured with sign-off's power check on the routed tile:
 
-Release 1.3 (commit cc77895, record in
-[runs/release-1.3.rst](runs/release-1.3.rst)), release 1.2 (commit
-f0224b0, [runs/release-1.2.rst](runs/release-1.2.rst)), release 1.1
-(commit 61d27af, [runs/release-1.1.rst](runs/release-1.1.rst)) and
+| lever | tile power on the workload | kept |
+|---|---|---|
+| release 1.4 | 14.752 mW | baseline |
+| clock tree with fewer and smaller buffers (tree D) | 14.190 mW | yes |
+| recovery after routing, on tree D (run J) | 14.142 mW | yes |
+| activity-weighted placement, on release 1.4's tree | 14.242 mW | no: global placement stalled in clean builds |
+| slack given to power in every repair, on tree D | 13.868 mW | no: flat timing missed hold by 5.1 ps |
+
+The block's power, both ways (`make block-power`, release run):
+
+| part | as sign-off counts it | by the specification's method |
+|---|---|---|
+| 8 tiles | 113.14 mW (release 1.4: 118.01) | the same |
+| top's own cells | 9.51 mW (9.46) | the same |
+| 18 SRAMs, their Liberty views | 101.24 mW (101.24) | not counted |
+| 18 SRAMs at full rate | 52.00 mW | 52.00 mW |
+| block | 275.88 mW (280.72) | 174.65 mW (179.48) |
+
+Sign-off adds the specification's full-rate figure of each SRAM to the
+power that the kit's Liberty view of that SRAM already gives, so its 153
+mW for the SRAMs is about three times the specification's 52 mW.
+
+Release 1.4 (commit f964707, record in
+[runs/release-1.4.rst](runs/release-1.4.rst)), release 1.3 (commit
+cc77895, [runs/release-1.3.rst](runs/release-1.3.rst)), release 1.2
+(commit f0224b0, [runs/release-1.2.rst](runs/release-1.2.rst)), release
+1.1 (commit 61d27af, [runs/release-1.1.rst](runs/release-1.1.rst)) and
 release 1.0 (commit 9800005, signed off from commit 2888034,
 [runs/release-1.0.rst](runs/release-1.0.rst)) stay buildable from their
-commits, and release 1.3's layouts are rebuilt by every `make signoff` of
-release 1.4. The top's pins are fixed from release 1.3 on: the floorplan
-check of every build compares the routed top's pins with the table in the
-integration notes and fails on a pin that has moved, been added or gone.
+commits. Release 1.4 is release 1.3's routed top with the τ floor ECO at
+the soft port. From release 1.5 on, `make signoff` no longer compares the
+rebuilt layouts with release 1.3's, since the tile changed; the ECO's
+`frozen` check compares it with the top of the same build. The top's pins
+are fixed from release 1.3 on: the floorplan check of every build compares
+the routed top's pins with the table in the integration notes and fails
+on a pin that has moved, been added or gone.
 
 ## Targets and measured results
 
-"Release run" is the `make signoff` run of release 1.4 above, at commit
-f964707; its figures come from the three sign-off reports
+"Release run" is the `make signoff` run of release 1.5 above, at commit
+f1a54b3; its figures come from the three sign-off reports
 (`build/signoff/*/report.json`) and the step logs in `build/signoff-steps`.
 Slacks are the worst over modes and corners. "ECO" is the level
 `vaasa_det_eco`, the top that is handed off. [runs/](runs/README.rst) keeps
@@ -66,94 +92,112 @@ the records.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails on exactly the 256 words of group 0 against the regenerated cases, the patched RTL passes; unit bench of the collector: 1,024 words, 139 with τ = 0, all fields right | f964707, release run (`eco-midreset`, `eco-floor`) |
-| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | f964707, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
-| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 21 nets rerouted | f964707, release run (ECO `frozen`, `goals`) |
-| ECO keeps ports, pins, pin order, outline, placement and clock tree | no change | 0 changes in each; abstract LEF byte-equal to release 1.3's | f964707, release run (ECO `frozen`, `floorplan-vaasa_det_eco`) |
-| frozen levels | tile and release 1.3 top rebuilt exactly | final DEF MD5 fc01b446… and 0262f230…, GDS digests fd78ccef… and bea6107b…, all equal to release 1.3's | f964707, release run (`frozen-layouts`) |
-| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | f964707, release run (bench) |
-| soft words against the model | all equal | all equal in 11 of 11 bench runs on the RTL, and on the synthesized and final netlists, at every level (the ECO against the regenerated cases) | f964707, release run (bench, gatesim) |
+| tile power on the workload (TT) | release 1.5 goal: at most 13.27 mW, 10% under release 1.4 | 14.142 mW (release 1.4: 14.752), goal missed and listed in `signoff/pending` | f1a54b3, release run (tile `goals`) |
+| block power on the workload (TT) | none stated | as sign-off counts it 275.88 mW, by the specification's method 174.65 mW | f1a54b3, release run, `make block-power` |
+| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails on exactly the 256 words of group 0 against the regenerated cases, the patched RTL passes; unit bench of the collector: 1,024 words, 139 with τ = 0, all fields right | f1a54b3, release run (`eco-midreset`, `eco-floor`) |
+| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | f1a54b3, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
+| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 22 nets rerouted | f1a54b3, release run (ECO `frozen`, `goals`) |
+| ECO keeps ports, pins, pin order, outline, placement and clock tree of the top it starts from | no change | 0 changes in each against the top of the same build; the ECO's abstract LEF equal to the top's | f1a54b3, release run (ECO `frozen`, `floorplan-vaasa_det_eco`) |
+| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | f1a54b3, release run (bench) |
+| soft words against the model | all equal | all equal in 11 of 11 bench runs on the RTL, and on the synthesized and final netlists, at every level (the ECO against the regenerated cases) | f1a54b3, release run (bench, gatesim) |
 | register-file read ports | every port selects among all 32 entries, read in one cycle | all 32 at L = 2, 3 and 4; unit-level run 3 of 3, each lane given 2,024 to 3,103 addresses outside its own layers | 1c10c8e, `make regfile` |
-| scan reach of the lane read ports | every port's address register on a scan chain, every entry selectable | 20 lane address flops on the chains; scan capture loads all 32 entries into each of the 4 lanes from addresses outside its layers, 256 of 256 reads | f964707, release run (`scan-capture`) |
-| top pins | each at a fixed place, kept from release to release | 257 of 257 routed pins of both tops equal to the table in the integration notes; the check fails on a pin moved by one track | f964707, release run (`floorplan-vaasa_det`, `floorplan-vaasa_det_eco`) |
-| port registers at their pins | placed at their pins | the 181 registers behind the stream ports 2.3 to 11.1 µm from their pins (check limit 15 µm) | f964707, release run (`floorplan-vaasa_det_eco`) |
-| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.79% and 99.35% | f964707, release run |
-| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 30 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | f964707, release run |
+| scan reach of the lane read ports | every port's address register on a scan chain, every entry selectable | 20 lane address flops on the chains; scan capture loads all 32 entries into each of the 4 lanes from addresses outside its layers, 256 of 256 reads | f1a54b3, release run (`scan-capture`) |
+| top pins | each at a fixed place, kept from release to release | 257 of 257 routed pins of both tops equal to the table in the integration notes; the check fails on a pin moved by one track | f1a54b3, release run (`floorplan-vaasa_det`, `floorplan-vaasa_det_eco`) |
+| port registers at their pins | placed at their pins | the 181 registers behind the stream ports 3.0 to 10.7 µm from their pins (check limit 15 µm) | f1a54b3, release run (`floorplan-vaasa_det_eco`) |
+| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.79% and 99.35% | f1a54b3, release run |
+| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 29 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | f1a54b3, release run |
 | lanes per tile | 2 to 4 | 4 | 44a5e08, `make lane-counts` |
-| tile cells | plan: about 8,000 in the register file | 30,860 synthesized (register file 4,167), 36,256 placed | f964707, release run |
-| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,257 synthesized, 18,991 placed; ECO 8,271 synthesized from the patched RTL, 18,996 placed | f964707, release run |
-| block cells | plan: 325,000 | 309,044 placed (8 × 36,256 + 18,996) | f964707, release run |
-| sign-off | SIGNOFF PASS | tile 28, top 30, ECO 31 checks passed | f964707, release run |
-| tile setup and hold slack | at least 0 | +26.8 ps, +8.4 ps | f964707, release run |
-| top setup and hold slack | at least 0 | release 1.3 top +24.1 ps, +5.8 ps; ECO +22.2 ps, +5.4 ps | f964707, release run |
-| flat timing, top with eight tiles | at least 0 | both tops: setup +17.6 ps (func SS), hold +8.0 ps (FF) | f964707, release run (`flat-timing`, `flat-timing-eco`) |
-| port skew about the mean arrival, func SS | at most 35.45 ps | tile 5.7 ps, ECO 22.0 ps | f964707, release run |
-| clock slew at TT | at most 60 ps | tile 30.2 ps, ECO 30.5 ps | f964707, release run |
-| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), core 1.37 : 1, 64.4% | f964707, release run |
-| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm (123,526.5 µm²), 1.96 : 1, channels 12.0 µm | f964707, release run |
-| SLVT share | at most 32% at each level | tile 11.38% of 36,256 cells, ECO 16.27% of 18,996 | f964707, release run (`scripts/slvt_share`) |
-| tile static IR drop | at most 0.5% | 0.17% VDD, 0.18% VSS | f964707, release run |
-| top static IR drop | at most 2.5% | ECO 1.36% VDD, 1.21% VSS | f964707, release run |
-| power on the workload (TT) | none stated | tile 14.75 mW, block 280.72 mW | f964707, release run |
-| continuous integration | green, near 30 minutes | 22 of 22 steps, 1,218 s, the ECO stage included | f964707, `.ci/run` with an empty `HOME` |
+| tile cells | plan: about 8,000 in the register file | 30,860 synthesized (register file 4,167), 35,333 placed | f1a54b3, release run |
+| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,253 synthesized, 20,111 placed; ECO 8,268 synthesized from the patched RTL, 20,116 placed | f1a54b3, release run |
+| block cells | plan: 325,000 | 302,780 placed (8 × 35,333 + 20,116) | f1a54b3, release run |
+| sign-off | SIGNOFF PASS | OPEN at all three levels, only for the tile's power goal: tile 27 passed, top 29, ECO 30 | f1a54b3, release run |
+| tile setup and hold slack | at least 0 | +12.1 ps, +7.4 ps | f1a54b3, release run |
+| top setup and hold slack | at least 0 | top +20.0 ps, +6.1 ps; ECO +16.9 ps, +6.1 ps | f1a54b3, release run |
+| flat timing, top with eight tiles | at least 0 | top: setup +4.9 ps (func SS), hold +2.8 ps (FF); ECO: +4.9 ps, +3.1 ps | f1a54b3, release run (`flat-timing`, `flat-timing-eco`) |
+| port skew about the mean arrival, func SS | at most 35.45 ps | tile 11.3 ps, top 21.6 ps, ECO 21.6 ps | f1a54b3, release run |
+| clock slew at TT | at most 60 ps | tile 38.9 ps, top 30.1 ps, ECO 30.1 ps | f1a54b3, release run |
+| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), core 1.37 : 1, 63.2% | f1a54b3, release run |
+| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm (123,526.5 µm²), 1.96 : 1, channels 12.0 µm | f1a54b3, release run |
+| SLVT share | at most 32% at each level | tile 11.49% of 35,333 cells, top 18.49% of 20,111, ECO 18.51% of 20,116 | f1a54b3, release run (`scripts/slvt_share`) |
+| tile static IR drop | at most 0.5% | 0.13% VDD, 0.13% VSS | f1a54b3, release run |
+| top static IR drop | at most 2.5% | top 1.43% VDD, 1.21% VSS; ECO 1.43% VDD, 1.21% VSS | f1a54b3, release run |
+| continuous integration | green, near 30 minutes | 24 of 24 steps, 2,051 s beside the release run; 23 of 23 at 3689005, before the slicer bench | 58f3fd0, `.ci/run` with an empty `HOME` |
 
 The SRAMs have a typical timing view only, so their paths carry a 10%
 derate, and their power and the IR figures that include it are estimates.
 
-## What moved from release 1.3
+## What moved from release 1.4
 
-Figures of release 1.3 are from its release run (commit cc77895), those of
-release 1.4 from the release run above, ECO level. The tile and release
-1.3's top did not move: both final DEF files are byte-equal to release
-1.3's, and their GDS files differ only in the write dates that the GDS
-writer stamps (`scripts/gds_digest`).
+Figures of release 1.4 are from its release run (commit f964707), those of
+release 1.5 from the release run above. Top-level rows give the ECO's top,
+which is the one handed off.
 
-| figure | release 1.3 | release 1.4 |
+| figure | release 1.4 | release 1.5 |
 |---|---|---|
-| τ field at the soft port | τ₅, 0 after a reset without a variance packet | max(τ₅, 1) |
-| top cells, placed | 18,991 | 18,996 (five ECO gates) |
-| soft_data[8] register D, setup at SS (flow) | +266.0 ps | +28.2 ps |
-| top setup and hold at sign-off | +24.1 ps, +5.8 ps | +22.2 ps, +5.4 ps |
-| flat timing setup and hold | +17.6 ps, +8.0 ps | +17.6 ps, +8.0 ps |
-| top wire | 344,017 µm | 344,081 µm |
-| power, block | 280.72 mW | 280.72 mW |
-| pins, outline, abstract LEF, clock tree | as placed in release 1.3 | unchanged (LEF byte-equal, frozen check 0 changes) |
+| tile power on the workload | 14.752 mW | 14.142 mW |
+| tile clock power (sign-off's clock figure) | 2.828 mW | 2.304 mW |
+| tile internal, switching, leakage power | 8.832, 5.838, 0.082 mW | 8.435, 5.627, 0.080 mW |
+| block power, as sign-off counts it | 280.72 mW | 275.88 mW |
+| block power, by the specification's method | 179.48 mW | 174.65 mW |
+| tile placed cells | 36,256 | 35,333 |
+| tile setup and hold at sign-off | +26.8 ps, +8.4 ps | +12.1 ps, +7.4 ps |
+| tile mean clock arrival SS / TT / FF | 195.0 / 143.0 / 113.9 ps | 213.3 / 155.5 / 122.3 ps |
+| tile port skew (func SS), clock slew (TT) | 5.7 ps, 30.2 ps | 11.3 ps, 38.9 ps |
+| tile wire | 161,559 µm | 158,371 µm |
+| top placed cells | 18,996 | 20,116 |
+| top setup and hold at sign-off | +22.2 ps, +5.4 ps | +16.9 ps, +6.1 ps |
+| flat timing setup and hold | +17.6 ps, +8.0 ps | +4.9 ps, +3.1 ps |
+| top mean clock arrival SS / TT / FF | 408.5 / 307.9 / 251.8 ps | 445.7 / 337.7 / 276.6 ps |
+| top port skew (func SS) | 22.0 ps | 21.6 ps |
+| top IR drop VDD / VSS | 1.36% / 1.21% | 1.43% / 1.21% |
+| pins, outline | as placed in release 1.3 | unchanged (257 of 257 pins equal to the table) |
 
-The top's sign-off slacks fell by 1.9 and 0.4 ps with no change to either
-path: sign-off chose another register near the mean clock arrival as the
-reference of the port budgets ([runs/eco.rst](runs/eco.rst)).
+The tile's tree has 407 buffers with a BUFx10 root and BUFx4, BUFx5 and
+BUFx8 below it, in place of 518, and the recovery stage took 312 hold and
+repair buffers out after routing. The top's clock arrivals grew with the
+tile's insertion, and its tree and hold repair were built again around the
+new views. The ECO's top has 1,120 more placed cells, and the top's
+routed DEF holds 3,063 hold buffers; where the extra ones were added was
+not traced. On the first build on the new tile the ECO kept only +0.07 ps
+of setup, until the route stage gave the input port paths' hold buffers
+the faster Vt flavour ([runs/top.rst](runs/top.rst)).
 
 ## What is closed and what is open
 
-Closed in this release: the τ floor at the soft port, made as an ECO of
-five cells that keeps every start cell, pin and clock branch of release
-1.3, proved equal to the patched RTL and signed off at its own level; the
-frozen levels rebuilt byte-equal to release 1.3; a unit bench that checks
-the floor on every τ bit, which the locked bench's cases do not reach.
+Closed in this release: the tile's power down by 0.61 mW (4.1%) with
+every timing limit met at both levels and in flat timing; a recovery stage
+after routing that keeps the pre-route margins; the release 1.3 layout
+digests retired from CI and `make signoff`; flat timing of both tops in
+CI; the block's power given both ways; a unit bench of the slicer's sum
+(`make slicer-sum`) that catches the tile mutant that sign-off's run left
+alive.
 
 Open, with the reason for each:
 
-- The locked bench reaches the floor only through the case midreset and
-  τ values that set bits 9, 10, 12 and 13, so it would miss a floor that
-  ignores another bit. The collector's unit bench (`make eco-floor`) and
-  the equivalence proofs cover that; sign-off's mutants drew none in the
-  floor's lines.
-- The top's hold margin is +5.4 ps at sign-off. The port hold trim keeps
-  the flow's 8 ps on the input port paths, and sign-off reads the worst of
-  them (scan_in[14]) at +5.4 ps. Sign-off's choice of the reference
-  register near the mean clock arrival moved the port slacks by 0.4 ps
-  (hold) and 1.9 ps (setup) between release 1.3 and the ECO, with no path
-  changed.
-- The flow does not aim at a balance between the tiles' registers and the
-  top's. Keeping the SRAM clock buffers off the tiles' nets brought the
-  two within 6 ps, which flat timing counts in the port reference, but
-  that is a measured side effect of the SRAM taps.
+- The tile's power goal of 13.27 mW is missed at 14.142 mW and listed in
+  `signoff/pending`, so no level is SIGNOFF PASS. 5.8 mW of the tile is
+  in its 6,163 registers, which the RTL fixes. Smaller trees saved up to
+  0.2 mW more but moved the top's clock balance against the tiles by 8 to
+  26 ps and failed flat timing. The recovery stage finds little slack
+  above its margins, and activity-weighted placement (0.51 mW on release
+  1.4's tree) stalled global placement in clean builds, for a cause not
+  found ([runs/power.rst](runs/power.rst), [runs/wire.rst](runs/wire.rst)).
+- The recovery stage spends margin for little power: the tile's setup at
+  sign-off fell from +29.4 ps (tree D alone) to +12.1 ps for 0.05 mW.
+- Flat timing's hold margin is +2.8 ps (top) and +3.1 ps (ECO) at FF, on the channel input port
+  registers, because flat timing's reference counts the tiles' registers,
+  which the top's tree clocks 6.9 ps before its own. The flow does not aim
+  at that balance; it is a measured side effect of the SRAM taps.
+- The top's port skew figure over both modes is 37.1 ps in shift, where
+  the limit is 500 ps; in func at SS it is 21.6 ps against 35.45 ps.
+- Sign-off's mutant run of the tile left the slicer's sum_a[0] stuck at 1
+  undecided (29 of 30). The locked bench cannot see it, since the denoiser
+  takes bits 19 to 8 of a total whose bit 0 always equals sum_a[0]; the
+  slicer's unit bench catches it. Three control mutants of the tile (91,
+  95, 96) still survive; the bench's bound checkers catch them in the
+  project's own runs ([doc/verification.rst](doc/verification.rst)).
 - The top's own chains 32 to 35 begin and end up to 129 µm from their scan
   pins, which follow the tile chains at the south end of the spine.
-- Sign-off's mutant runs of the tile leave three control mutants alive
-  (17 of 20, against a bar of 14). The bench's bound checkers catch two of
-  them in every run and the third in its four-state runs, but sign-off's
-  mutant runs do not load the checkers ([doc/verification.rst](doc/verification.rst)).
 - The scan capture run checks the lane read ports at L = 4 only, and no
   ATPG was run, so the block's stuck-at coverage is not measured.
 - The router adds its cures against crosstalk on the top's global routes.
@@ -195,6 +239,7 @@ step.
 | `make lane-counts` | cell counts of the tile at L = 2, 3 and 4 |
 | `make regfile` | the unit-level run of the register file at L = 2, 3 and 4 |
 | `make scan-capture` | the scan capture of the lane read ports on the routed tile |
+| `make slicer-sum` | the unit bench of one slicer's sum and slope count, and its required failure on a copy with sum_a[0] stuck at 1 |
 | `scripts/fanout_distance DEF PATTERN [UNIT]` | distance from matching flops to the gates they drive, in a placed DEF |
 | `make pins-vaasa_det` | every pin of the routed top against the integration notes, the check's own failing case, and the port registers' distance from their pins |
 | `scripts/port_distance DEF [--limit UM]` | distance from each port to the register behind it |
