@@ -44,16 +44,100 @@ foreach tile $tiles {
   read_spef -path $tile $tile_spef
 }
 
+# Port reference
+# The port budgets count from the mean arrival at the top's own registers,
+# as in the top's sign-off and in the hand-off constraints. Read as they
+# stand, the constraints would take a mean over every register, nine tenths
+# of them in the tiles. A first reading without a reference pin gives the
+# arrivals; the second names the top register nearest the top's mean.
+# FLAT_REFERENCE=all keeps the mean over every register, for comparison.
+set reference_kind [expr {[info exists ::env(FLAT_REFERENCE)] ? $::env(FLAT_REFERENCE) : "top"}]
+if {$reference_kind ni {top all}} {
+  error "flat_timing: FLAT_REFERENCE is $reference_kind, not top or all"
+}
+set reader [open $sdc_file]
+set sdc_lines [split [read $reader] \n]
+close $reader
+set reference_line {set outside [at_mean_arrival core_clk]}
+set found [lsearch -all -exact $sdc_lines $reference_line]
+if {[llength $found] != 1} {
+  error "flat_timing: '$reference_line' is in $sdc_file [llength $found] times, not once"
+}
+set reference_at [lindex $found 0]
+
+proc read_flat_sdc {lines file} {
+  set writer [open $file w]
+  puts $writer [join $lines \n]
+  close $writer
+  read_sdc $file
+}
+
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $sdc_file
+set sdc_copy [file rootname $report_file]_reference.sdc
+if {$reference_kind eq "all"} {
+  read_sdc $sdc_file
+} else {
+  read_flat_sdc [lreplace $sdc_lines $reference_at $reference_at {set outside [list -clock core_clk]}] $sdc_copy
+  set_propagated_clock [all_clocks]
+
+  # Midway between early and late at each rising-edge register, as the
+  # sign-off helper measures; clock gates and SRAMs are no sinks.
+  set sums {tile 0.0 top 0.0}
+  set counts {tile 0 top 0}
+  set top_pins {}
+  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set gate 0
+    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $out is_clock]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    set time [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    set side [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
+    dict set sums $side [expr {[dict get $sums $side] + $time}]
+    dict incr counts $side
+    if {$side eq "top"} {
+      lappend top_pins [list [get_full_name $pin] $time]
+    }
+  }
+  if {[dict get $counts top] == 0 || [dict get $counts tile] == 0} {
+    error "flat_timing: no top or no tile registers on core_clk"
+  }
+  set top_mean [expr {[dict get $sums top] / [dict get $counts top]}]
+  set all_mean [expr {([dict get $sums top] + [dict get $sums tile]) / ([dict get $counts top] + [dict get $counts tile])}]
+
+  # Own mean over all registers against the helper's, as a check that the
+  # two measure alike
+  set helper_mean [mean_clock_arrival core_clk]
+  if {abs($helper_mean - $all_mean) > 0.5} {
+    error [format "flat_timing: mean over all registers %.2f ps here against %.2f ps from the constraints' helper" $all_mean $helper_mean]
+  }
+  set nearest ""
+  set gap inf
+  foreach entry [lsort -index 0 $top_pins] {
+    lassign $entry name time
+    if {abs($time - $top_mean) < $gap} {
+      set gap [expr {abs($time - $top_mean)}]
+      set nearest $name
+    }
+  }
+  set escaped [string map {[ \\[ ] \\]} $nearest]
+  read_flat_sdc [lreplace $sdc_lines $reference_at $reference_at \
+    "set outside \[list -clock core_clk -reference_pin \[get_pins {$escaped}\]\]"] $sdc_copy
+  puts [format "flat_timing: reference %s at %.1f ps, top mean %.1f ps (%d registers), mean over all %.1f ps" \
+    $nearest [expr {$top_mean + $gap}] $top_mean [dict get $counts top] $all_mean]
+}
 
 # Results
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set writer [open $report_file w]
-puts $writer [format "%s %s setup %.1f ps, hold %.1f ps, setup total %.1f ps, hold total %.1f ps" \
-  $mode $corner $setup $hold [total_negative_slack -max] [total_negative_slack -min]]
+puts $writer [format "%s %s setup %.1f ps, hold %.1f ps, setup total %.1f ps, hold total %.1f ps, reference %s" \
+  $mode $corner $setup $hold [total_negative_slack -max] [total_negative_slack -min] $reference_kind]
 
 # Clock arrival at the tiles' registers and at the top's own
 set sums {tile 0.0 top 0.0}
@@ -75,3 +159,8 @@ close $writer
 report_checks -path_delay max -digits 1 > [file rootname $report_file]_setup.rpt
 report_checks -path_delay min -digits 1 > [file rootname $report_file]_hold.rpt
 puts "flat_timing: [exec cat $report_file]"
+
+# Hold from named ports, for the run records
+if {[info exists ::env(FLAT_PATHS_FROM)]} {
+  report_checks -path_delay min -digits 1 -from [get_ports $::env(FLAT_PATHS_FROM)] > [file rootname $report_file]_ports.rpt
+}
