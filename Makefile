@@ -203,6 +203,9 @@ include flow/lanes.mk
 include flow/handoff.mk
 include tests/tests.mk
 include tests/slicer_sum.mk
+include tests/sequencer_unit.mk
+include tests/regfile_write.mk
+include tests/residual_unit.mk
 include eco/eco.mk
 include ci.mk
 

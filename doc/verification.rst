@@ -508,7 +508,8 @@ a register bank is clocked, and that check runs the bench without the bound
 checkers (and on a flattened copy of the tile, where they would find no unit
 to attach to). The load checks of the Assertions section catch all three in
 the project's own runs. Each mutant was applied by hand to a copy of the
-RTL, and the clean RTL passed every run below.
+RTL, and the clean RTL passed every run below. The unit testbenches after
+the table see each of them at the outputs of its unit.
 
 =======================================  =================================================  ====================  ============================================
 mutant                                   what changes                                       caught by             runs
@@ -540,6 +541,134 @@ plus the rounding constant 2⁷ and whose slope count the bench computes
 from the specification. Every low byte of the total occurs. The target
 also runs the bench on a copy with that bit stuck at 1 and fails unless
 the copy fails.
+
+Mutants 91, 95 and 96 have unit testbenches of their own, built in the
+same way. Each target runs its bench on ``rtl/``, puts the mutant into a
+copy of ``rtl/`` with sed, checks that exactly one line changed, runs the
+bench on the copy and passes only when the first run passes and the second
+fails. A runner fails on a missing file, a time-out or a log without the
+bench's verdict. All three mutants leave every output of the tile as it is,
+so no bench at the tile's ports can catch them. Mutants 95 and 96 change
+an output of their own unit, and mutant 91 changes the residual unit's
+outputs only with a timing that the tile never produces. Each bench was
+also run once on other faults of its unit, put into copies of ``rtl/`` in
+the same way. The verdict lines below are from seed 1 at L = 4, and the
+times are those of the whole target, both runs included.
+
+=======================  ============================  =================================  ======
+target                   runner                        testbench                          time
+=======================  ============================  =================================  ======
+``make sequencer-unit``  ``tests/run_sequencer_unit``  ``tests/sequencer_unit_tb.sv``     1.0 s
+``make regfile-write``   ``tests/run_regfile_write``   ``tests/regfile_write_tb.sv``      1.3 s
+``make residual-unit``   ``tests/run_residual_unit``   ``tests/residual_unit_tb.sv``      1.9 s
+=======================  ============================  =================================  ======
+
+``make sequencer-unit`` drives the sequencer with 48 R and Z passes under
+the interface's rules for the pass command and slices: the command one
+cycle ahead of the first slice, passes back to back, ⌈16/L⌉ idle cycles
+after a Z pass, random command fields outside a command cycle, and resets
+of three to five cycles in mid-pass, each followed by a command in the
+first cycle after it. In every cycle it compares the stage valids,
+``x_load`` and ``x_zero``, the control word at the port and product stages
+and every lane address with a model. The model computes the control fields
+from e = L·t + l and loads the lane addresses by the lane address row of
+the tile register loads table in the interface, so an address must hold in
+every other cycle. In 11,460 cycles there are 45,824 lane address checks,
+22,364 of them in a cycle after no load. With ``r_next`` stuck at 1 the
+registers load in every cycle, and the first idle cycle after an R pass
+already shows a changed address. The tile's outputs stay the same, because
+a lane port is read only by an R slice at its port stage and by a row-0 Z
+slice at its multiply stage, and both find the address that the clean RTL
+loads for them. The bench also passes at L = 2 and 3.
+
+::
+
+    rtl/                   SEQUENCER UNIT PASS: 11460 cycles, 48 passes, 45824 lane address checks (22364 after no load), 22630 control words
+    r_next stuck at 1      SEQUENCER UNIT FAIL: 11460 cycles, 16868 address, 0 control, 0 valid and 0 x load errors, first: lane 0 address 0, want 28 (held)
+    z_init from the        SEQUENCER UNIT FAIL: 11460 cycles, 22292 address, 0 control, 0 valid and 0 x load errors, first: lane 0 address 28, want 0 (loaded)
+      multiply stage
+    no load for an         SEQUENCER UNIT FAIL: 11460 cycles, 52 address, 0 control, 0 valid and 0 x load errors, first: lane 0 address X, want 16 (loaded)
+      R command
+    x_zero from last       SEQUENCER UNIT FAIL: 11460 cycles, 0 address, 0 control, 0 valid and 56 x load errors, first: x_load 1 x_zero 1, want 1 0
+
+``make regfile-write`` drives the three write ports of the register file.
+It fills every entry through port 2 and through ports 0 and 1, then sets
+every pair address against every x address (512 cycles each time) with
+both write enables low, with port 2 alone, with ports 0 and 1 alone and
+with all three, and runs 4,000 random cycles around a reset of three
+cycles. Idle write ports carry random addresses and data. All L + 2 read
+ports are compared with the model in every cycle and read the entries in
+rotation, so that each entry is read at least once every six cycles at
+L = 4. That gives 39,951 reads in 6,678 cycles. When entry 2 takes
+``pair_write`` as 1, it is overwritten already during the fill, whenever an
+idle pair address is 1. In the tile, ``pair_address`` loads
+only with a z write, and it rests at 1 only after a power-up or a reset
+that meets the write of pair 1 of slot A. Entry 2 is next read after the
+following z write-back of slot A, which rewrites it, so the tile's outputs
+stay the same. ``make regfile`` sees this mutant at the outputs as well
+(286 read mismatches at L = 4), but that bench binds the checker of
+``tb/checks``, and neither bench runs in the sign-off command's mutant
+check. The bench also passes at L = 2 and 3.
+
+::
+
+    rtl/                   REGFILE WRITE PASS: 39951 reads in 6678 cycles, 2859 with both write ports idle, every pair and x address with each port idle
+    pair_write as 1        REGFILE WRITE FAIL: 669 mismatches in 39951 reads, 6678 cycles, first: fill: lane port 0 address 2 returned 78efcd, entry 2 holds 770d30
+      for entry 2
+    port 2 wins over       REGFILE WRITE FAIL: 661 mismatches in 39951 reads, 6678 cycles, first: pair and x write: lane port 3 address 1 returned d0abd6, entry 1 holds 0d7766
+      ports 0 and 1
+    x address without      REGFILE WRITE FAIL: 9778 mismatches in 39951 reads, 6678 cycles, first: fill: lane port 2 address 0 returned 6c617e, entry 0 holds 3d8480
+      its slot bit
+    pair address without   REGFILE WRITE FAIL: 14494 mismatches in 39951 reads, 6678 cycles, first: fill: lane port 0 address 16 returned 0edf3b, entry 16 holds 6c617e
+      its slot bit
+
+``make residual-unit`` drives the residual unit with 40 passes, a quarter
+of them Z passes that it must ignore. Each R pass has its own random H,
+x̂, y, r_prev and c, with c up to 16,380, the largest that the denoiser can
+give. The bench works out r(m) = rs(y·2⁸ − p(m) + o(m), 8, 16) with
+o(m) = rs(c·r_prev(m), 4, 32), and o(m) = 0 in iteration 1, for every row.
+The residual word is on the port stage only in a slice in which a row
+ends, and every input that no stage takes carries random bits. The bench
+checks ``rw_valid`` in every cycle and ``rw_addr`` and ``rw_data`` four
+cycles after the product stage of the row's last slice. It also resets in
+mid-pass for three to five cycles and starts the next pass in the first
+cycle after the reset.
+
+In the tile a slice reaches the product stage three cycles after its port
+stage. The unit loads y·2⁸ + 2⁷ + o three cycles after it takes the word,
+and the row total reads it two cycles after the product stage, so the unit
+also works when the products follow the word by two cycles. A third of the
+bench's passes are sent that way. With one cycle the clean RTL fails
+(2,092 of 2,144 rows wrong with ``--lag 1``). The run checks 2,051 rows in
+9,847 cycles, 768 of them with the shorter lag and 789 saturated.
+
+With ``word_valid`` inverted, the c·r_prev, o and base stages load in every
+cycle but one, and the row's o reaches the base one cycle late. With the
+tile's lag of three the base still holds it one cycle before the total
+reads it. Each stage skips exactly the edge at which the clean RTL loads
+the new word's values into it and takes them one edge later. Rows end at
+least four slices apart, so the next word never arrives inside that
+window, and the tile's outputs stay the same. The copy passes all 2,143 rows of ``--lag 3``. With a lag of
+two, 376 of the 384 rows after iteration 1 are wrong. In iteration 1 o is
+zero, so a late o changes nothing there. The target's copy inverts the
+register's input, so that it resets to 0, while the sign-off command
+inverts its output, which reads 1 after a reset. A copy with both lines
+changed gave the same verdicts at both lags. The bench runs at L = 2 and 4
+only. At L = 3 rows cross slices, the bench has no model of the previous
+word, and it fails with a line that says so.
+
+::
+
+    rtl/                   RESIDUAL UNIT PASS: 2051 rows in 9847 cycles, 768 with products two cycles behind the word (384 of them after iteration 1), 789 saturated
+    word_valid inverted    RESIDUAL UNIT FAIL: 2051 rows checked, 376 r and 0 valid mismatches, first: row 0 of slot 1 (lag 2): rw_addr 64 rw_data a50804cf, want 64 2fbc8000
+    same, --lag 3          RESIDUAL UNIT PASS: 2143 rows in 9774 cycles, 0 with products two cycles behind the word (0 of them after iteration 1), 1020 saturated
+    no rounding constant   RESIDUAL UNIT FAIL: 2051 rows checked, 743 r and 0 valid mismatches, first: row 7 of slot 1 (lag 3): rw_addr 71 rw_data 3ebf8000, want 71 3ec08000
+      in base_re
+    row sum not cleared    RESIDUAL UNIT FAIL: 2051 rows checked, 2 r and 0 valid mismatches, first: row 0 of slot 1 (lag 3): rw_addr 64 rw_data xxxxxxxx, want 64 80009fef
+      by reset
+    o_re not zero in       RESIDUAL UNIT FAIL: 2051 rows checked, 633 r and 0 valid mismatches, first: row 0 of slot 1 (lag 3): rw_addr 64 rw_data 6aa19d87, want 64 c5709d87
+      iteration 1
+    c of slot A for both   RESIDUAL UNIT FAIL: 2051 rows checked, 322 r and 0 valid mismatches, first: row 0 of slot 1 (lag 3): rw_addr 64 rw_data 800095d5, want 64 80009fef
 
 The two points that coverage misses serve L = 3 only: the clamp of the last
 entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
