@@ -97,8 +97,14 @@ $(TILE)/recovered.odb: LEVEL_DIR := $(TILE)
 $(TILE)/recovered.odb: $(call stamps,$(TILE)/routed.odb $(TILE_FLOW) flow/scripts/recover.tcl)
 	$(call timed,recover,$(TILE_PNR) flow/scripts/recover.tcl)
 
+# The root delay stage is sized with no driver on the clock port, as the
+# insertion budget counts it.
+$(TILE)/staged.odb: LEVEL_DIR := $(TILE)
+$(TILE)/staged.odb: $(call stamps,$(TILE)/recovered.odb $(TILE_FLOW) flow/clock_budget.tcl flow/scripts/clock_stage.tcl)
+	$(call timed,clock_stage,SDC_NO_DRIVERS=1 $(TILE_PNR) flow/scripts/clock_stage.tcl)
+
 $(TILE)/final.odb: LEVEL_DIR := $(TILE)
-$(TILE)/final.odb: $(call stamps,$(TILE)/recovered.odb $(TILE_FLOW) flow/scripts/finish.tcl)
+$(TILE)/final.odb: $(call stamps,$(TILE)/staged.odb $(TILE_FLOW) flow/scripts/finish.tcl)
 	$(call timed,finish,$(TILE_PNR) flow/scripts/finish.tcl)
 
 $(TILE)/final.def $(TILE)/final.v: $(TILE)/final.odb
@@ -223,14 +229,17 @@ power-det_tile: $(POWER_LAYOUT)/final.def
 	grep -q 'PASS  power' $(POWER_DIR).log
 	scripts/power_breakdown $(POWER_DIR) --label "$(POWER_LABEL)" --csv $(POWER_DIR)/breakdown.csv | tee $(POWER_DIR)/breakdown.rst
 
-# Mean clock arrival at the routed tile's registers at each corner
+# Mean clock arrival at the routed tile's registers at each corner, without
+# a driver on the clock port as the views and the insertion budget count it,
+# and with the constraints' driver
 .PHONY: arrival-det_tile
 arrival-det_tile: $(TILE)/VIEWS_READY
-	@for corner in slow typical fast; do \
-		ARRIVAL_CORNER=$$corner DESIGN=det_tile $(PNR) scripts/clock_arrival.tcl > $(TILE)/arrival_$$corner.log 2>&1 \
-		|| { tail -5 $(TILE)/arrival_$$corner.log; exit 1; }; \
-		grep '^clock_arrival:' $(TILE)/arrival_$$corner.log; \
-	done | tee $(TILE)/arrival.txt
+	@for driver in 0 1; do for corner in slow typical fast; do \
+		ARRIVAL_DRIVER=$$driver ARRIVAL_CORNER=$$corner DESIGN=det_tile $(PNR) scripts/clock_arrival.tcl \
+		> $(TILE)/arrival_$${corner}_$$driver.log 2>&1 || { tail -5 $(TILE)/arrival_$${corner}_$$driver.log; exit 1; }; \
+		grep '^clock_arrival:' $(TILE)/arrival_$${corner}_$$driver.log || exit 1; \
+	done; done | tee $(TILE)/arrival.txt
+	@test "$$(grep -c '^clock_arrival:' $(TILE)/arrival.txt)" = 6
 
 # Block power as sign-off counts it and by the specification's method, from
 # the release run's folders. A top run of the power check alone counts the

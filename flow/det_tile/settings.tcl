@@ -83,6 +83,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_max_slew 55
 
+# Root delay stage
+# The tree's own kinds of buffer, between the clock pin and the root, bring
+# the insertion to its budget. The first drives the wire to the root and is
+# sized on the routed tile.
+set clock_stage_cells {BUFx4_ASAP7_75t_L}
+set clock_stage_sizes {BUFx4 BUFx5 BUFx8 BUFx10}
+
 # Repair after the tree
 # Both corners are loaded. The hold margin covers the few ps by which
 # hold inside the tile reads worse in flat timing of the top.

@@ -15,6 +15,30 @@ pnr_clock_tree_synthesis $clock_max_skew $clock_max_slew \
   -root_buf $clock_root_buffer -buf_list $clock_buffers
 set_propagated_clock [all_clocks]
 
+# Root delay stage
+# The tile's insertion is a budget, so that the top's tree does not change
+# with the tile's. Stage cells between the clock pin and the tree's root
+# make up the difference, the first of them driving the wire to the root.
+# Their sizes are tuned on the routed tile.
+set block [ord::get_db_block]
+set clock_port [$block findBTerm core_clk]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+set stage_location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+# The new cell and net take plain names, since the insertion numbers them.
+set index 0
+foreach cell $clock_stage_cells {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $stage_location \
+    -buffer_name clock_stage_$index -net_name clock_stage_$index
+  set stage [[lindex [[$clock_port getNet] getITerms] 0] getInst]
+  set stage_net [[$stage findITerm Y] getNet]
+  $stage rename clock_stage_$index
+  $stage_net rename clock_stage_$index
+  incr index
+}
+set_dont_touch [get_cells clock_stage_*]
+detailed_placement
+
 # Port budgets follow the tree
 # The SDC counts port delays from the mean arrival at the registers, which
 # only exists once the tree is built.

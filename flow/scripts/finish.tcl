@@ -2,7 +2,7 @@
 
 source flow/scripts/load.tcl
 read_views {slow fast}
-read_db $build_dir/recovered.odb
+read_db $build_dir/staged.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,0 +1,6 @@
+# Clock insertion budgets in ps, published in the integration notes
+
+# Tile: mean arrival at the tile's registers from its clock pin, with no
+# driver on the pin, as the tile's timing views are written
+set tile_insertion_budget {slow 225.0 typical 165.0 fast 131.0}
+set tile_insertion_tolerance 5.0
