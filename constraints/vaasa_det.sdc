@@ -46,8 +46,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers.
+# The integration notes publish that arrival at each corner with a tolerance,
+# and the block's own mean may lie anywhere in that band, so every budget
+# is widened by the tolerance: the max delays grow and the min delays fall.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
+set insertion_tolerance 5
 
 set obs_inputs [get_ports {obs_valid obs_data[*]}]
 set obs_outputs [get_ports obs_ready]
@@ -60,36 +64,36 @@ set scan_outputs [get_ports {scan_out[*]}]
 
 if {$mode eq "func"} {
   # Observation and configuration stream
-  set_input_delay {*}$outside -max 461 $obs_inputs
-  set_input_delay {*}$outside -min 0 $obs_inputs
-  set_output_delay {*}$outside -max 461 $obs_outputs
-  set_output_delay {*}$outside -min 0 $obs_outputs
+  set_input_delay {*}$outside -max [expr {461 + $insertion_tolerance}] $obs_inputs
+  set_input_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $obs_inputs
+  set_output_delay {*}$outside -max [expr {461 + $insertion_tolerance}] $obs_outputs
+  set_output_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $obs_outputs
 
   # Channel matrix stream
-  set_input_delay {*}$outside -max 284 $chan_inputs
-  set_input_delay {*}$outside -min 0 $chan_inputs
-  set_output_delay {*}$outside -max 284 $chan_outputs
-  set_output_delay {*}$outside -min 0 $chan_outputs
+  set_input_delay {*}$outside -max [expr {284 + $insertion_tolerance}] $chan_inputs
+  set_input_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $chan_inputs
+  set_output_delay {*}$outside -max [expr {284 + $insertion_tolerance}] $chan_outputs
+  set_output_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $chan_outputs
 
   # Soft output
-  set_input_delay {*}$outside -max 320 $soft_inputs
-  set_input_delay {*}$outside -min 0 $soft_inputs
-  set_output_delay {*}$outside -max 320 $soft_outputs
-  set_output_delay {*}$outside -min 0 $soft_outputs
+  set_input_delay {*}$outside -max [expr {320 + $insertion_tolerance}] $soft_inputs
+  set_input_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $soft_inputs
+  set_output_delay {*}$outside -max [expr {320 + $insertion_tolerance}] $soft_outputs
+  set_output_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $soft_outputs
 
   # Scan
-  set_input_delay {*}$outside -max 355 $scan_inputs
-  set_input_delay {*}$outside -min 0 $scan_inputs
-  set_output_delay {*}$outside -max 355 $scan_outputs
-  set_output_delay {*}$outside -min 0 $scan_outputs
+  set_input_delay {*}$outside -max [expr {355 + $insertion_tolerance}] $scan_inputs
+  set_input_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $scan_inputs
+  set_output_delay {*}$outside -max [expr {355 + $insertion_tolerance}] $scan_outputs
+  set_output_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $scan_outputs
 } else {
   # Every port has 2 ns outside in shift.
   set shift_inputs [concat $obs_inputs $chan_inputs $soft_inputs $scan_inputs]
   set shift_outputs [concat $obs_outputs $chan_outputs $soft_outputs $scan_outputs]
-  set_input_delay {*}$outside -max 2000 $shift_inputs
-  set_input_delay {*}$outside -min 0 $shift_inputs
-  set_output_delay {*}$outside -max 2000 $shift_outputs
-  set_output_delay {*}$outside -min 0 $shift_outputs
+  set_input_delay {*}$outside -max [expr {2000 + $insertion_tolerance}] $shift_inputs
+  set_input_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $shift_inputs
+  set_output_delay {*}$outside -max [expr {2000 + $insertion_tolerance}] $shift_outputs
+  set_output_delay {*}$outside -min [expr {0 - $insertion_tolerance}] $shift_outputs
 }
 
 # Reset
