@@ -1,6 +1,9 @@
-# vaasa_det clock tree, then setup and hold repair at both corners
+# vaasa_det clock tree: a trunk to the tiles, the registers' tree behind a
+# matched delay, then setup and hold repair at both corners
 source flow/scripts/load.tcl
 source flow/vaasa_det/views.tcl
+source flow/vaasa_det/clock_groups.tcl
+source flow/clock_budget.tcl
 read_corner_views
 read_db $build_dir/place.odb
 read_constraints
@@ -8,13 +11,27 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 set block [ord::get_db_block]
 
-# SRAM clock pins off the tree
+# SRAM and tile clock pins off the tree
 # The tree builder would put the SRAMs on a macro tree of their own, which
-# clocks them well ahead of the registers that they talk to. They are taken
-# off the clock here and joined to the register tree once it stands.
+# clocks them well ahead of the registers that they talk to, and it would
+# balance the tiles against their timing views. Both are taken off the
+# clock here: the tree is built for the top's registers alone, the tiles
+# hang on a trunk of their own, and the SRAMs join the register tree once
+# it stands.
 set sram_clocks {}
+set tile_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $macro_masters} continue
+  set master [[$inst getMaster] getName]
+  if {$master eq $tile_master} {
+    set iterm [$inst findITerm core_clk]
+    if {[[$iterm getNet] getName] ne "core_clk"} {
+      error "cts: [$inst getName]/core_clk is clocked by [[$iterm getNet] getName], not core_clk"
+    }
+    lappend tile_clocks $iterm
+    $iterm disconnect
+    continue
+  }
+  if {$master ni $macro_masters} continue
   foreach pin $sram_clock_pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
@@ -25,14 +42,128 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the clock"
+if {[llength $tile_clocks] != 8} {
+  error "cts: [llength $tile_clocks] tile clock pins, not 8"
+}
+puts "cts: [llength $sram_clocks] SRAM and [llength $tile_clocks] tile clock pins taken off the clock"
 
-# Tree
-# The tile's Liberty gives its clock pin an insertion delay, which the tree
-# builder balances against the top's own registers.
+# Geometry
+# The centre point lies midway between the halves of an H over the four
+# columns of tile clock pins.
+set clock_port [$block findBTerm core_clk]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set port_x [ord::dbu_to_microns $port_x]
+set port_y [ord::dbu_to_microns $port_y]
+set columns {}
+foreach iterm $tile_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  dict lappend columns [format %.3f $x] [list $iterm $y]
+}
+set column_xs [lsort -real [dict keys $columns]]
+if {[llength $column_xs] != 4} {
+  error "cts: the tile clock pins stand in [llength $column_xs] columns, not 4"
+}
+set west [expr {([lindex $column_xs 0] + [lindex $column_xs 1]) / 2}]
+set east [expr {([lindex $column_xs 2] + [lindex $column_xs 3]) / 2}]
+set centre [expr {($west + $east) / 2}]
+
+# Registers' tree
+# Its head buffer stands at the centre point before the tree builder runs,
+# so that the tree is built from there and not from the clock pin at the
+# die's west edge, whose far registers lie 490 um away.
+set clock_root [$clock_port getNet]
+set head_loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+insert_buffer -buffer_cell $clock_match_buffer -load_pins $head_loads \
+  -location [list $centre $clock_trunk_y] -buffer_name clock_match_0 -net_name clock_registers
+set head [[lindex [$clock_root getITerms] 0] getInst]
+$head rename clock_match_0
+[[$head findITerm Y] getNet] rename clock_registers
+$head setDoNotTouch 1
 set_wire_rc -clock -layer M5
 pnr_clock_tree_synthesis $clock_max_skew "" \
   -buf_list $clock_buffers -root_buf $clock_root_buffer
+
+# The tree builder puts buffers of its own between the clock pin and the
+# head. The trunk takes their place below.
+set builder_chain {}
+set net [[$head findITerm A] getNet]
+while {$net ne $clock_root} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^clkbuf} [$driver getName]] || [llength [$net getITerms]] != 2} {
+    error "cts: the registers' head buffer is not reached from the clock pin through tree buffers alone"
+  }
+  lappend builder_chain $driver $net
+  set net [[$driver findITerm A] getNet]
+}
+
+# Trunk
+# From the clock pin along the spine, over the SRAMs, to the centre point
+# between the columns, then in two halves of an H to each column, and down
+# to a buffer beside each tile's clock pin. Every tile pin is reached
+# through the same number of stages of the same cells.
+proc clock_buffer {name master x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $inst setDoNotTouch 1
+  return $output
+}
+
+set net $clock_root
+set reach [expr {$centre - $port_x - $clock_port_gap}]
+set stages [expr {int(ceil($reach / $clock_trunk_pitch))}]
+set net [clock_buffer clock_trunk_0 $clock_trunk_buffer [expr {$port_x + $clock_port_gap}] $port_y $net]
+for {set index 1} {$index <= $stages} {incr index} {
+  set net [clock_buffer clock_trunk_$index $clock_trunk_buffer \
+    [expr {$port_x + $clock_port_gap + $reach * $index / $stages}] $clock_trunk_y $net]
+}
+set centre_net $net
+foreach half {west east} x [list $west $east] pair [list [lrange $column_xs 0 1] [lrange $column_xs 2 3]] {
+  set half_net [clock_buffer clock_arm_$half $clock_trunk_buffer $x $clock_trunk_y $centre_net]
+  foreach column_x $pair {
+    set column [lsearch -exact $column_xs $column_x]
+    set column_net [clock_buffer clock_column_$column $clock_column_buffer $column_x $clock_trunk_y $half_net]
+    foreach entry [dict get $columns $column_x] {
+      lassign $entry iterm y
+      set tile [[$iterm getInst] getName]
+      set side [expr {$y > $clock_trunk_y ? -1 : 1}]
+      set tile_net [clock_buffer clock_tile_$tile $clock_tile_buffer $column_x \
+        [expr {$y + $side * $clock_pin_gap}] $column_net]
+      $iterm connect $tile_net
+    }
+  }
+}
+
+# Register branch
+# The registers' tree hangs on the trunk's centre through a chain of the
+# tile's own buffer kinds, as long as the tile's insertion less what the
+# tree itself takes.
+$head setDoNotTouch 0
+[$head findITerm A] disconnect
+[$head findITerm A] connect $centre_net
+foreach {driver net} $builder_chain {
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+set matched 1
+
+set match_net $centre_net
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # SRAM clock pins on the register tree
 # Every SRAM input has 50 ps of hold, so each SRAM is clocked early: from
@@ -58,30 +189,12 @@ proc ungated {net} {
   return 1
 }
 
-# SRAM buffers are not hung on a net that clocks a tile, whose load the
-# tree builder balanced against the tile's insertion delay. With them on
-# such nets, flat timing's port reference, which counts the tiles'
-# registers, came 16 ps after the top's own. Kept off, they load register
-# nets instead, the top's registers come 7 ps later on average, and the two
-# references lie 6 ps apart.
-proc clocks_tile {net} {
-  global tile_master
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
-      return 1
-    }
-  }
-  return 0
-}
-
 estimate_parasitics -placement
-set clock_root [[$block findBTerm core_clk] getNet]
 set taps {}
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf} [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL" || ![ungated $net]} continue
-  if {[clocks_tile $net]} continue
   set box [$inst getBBox]
   set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
   lappend taps [list [expr {([$box xMin] + [$box xMax]) / 2}] \
@@ -180,6 +293,41 @@ for {set pass 0} {$pass < 3} {incr pass} {
   puts "cts: pass $pass moved $moved SRAM clock buffers"
   if {!$moved} break
 }
+
+# Chain length
+# Stages are added to the register branch, or taken off, until the
+# registers' mean lies within half a stage of the tiles' registers at the
+# slow corner. The SRAM buffers, now on the tree, load it too.
+proc match_gap {} {
+  global tile_insertion_budget
+  set pins [tile_pin_arrivals slow]
+  set tiles [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + [dict get $tile_insertion_budget slow]}]
+  expr {[mean_clock_arrival core_clk slow] - $tiles}
+}
+$head setDoNotTouch 0
+while {1} {
+  estimate_parasitics -placement
+  set gap [match_gap]
+  puts [format "cts: %d matched stages, registers %+.1f ps from the tiles at slow" $matched $gap]
+  if {$gap < -$clock_match_step / 2 && $matched < $clock_match_limit} {
+    [$head findITerm A] disconnect
+    set match_net [clock_buffer clock_match_$matched $clock_match_buffer $centre $clock_trunk_y $match_net]
+    [$head findITerm A] connect $match_net
+    incr matched
+  } elseif {$gap > $clock_match_step / 2 && $matched > 1} {
+    incr matched -1
+    set last [$block findInst clock_match_$matched]
+    set input [[$last findITerm A] getNet]
+    [$head findITerm A] disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $match_net
+    set match_net $input
+    [$head findITerm A] connect $match_net
+  } else {
+    break
+  }
+}
+$head setDoNotTouch 1
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints
@@ -195,6 +343,10 @@ dict for {inst state} $sram_taps {
     [expr {$launch - [get_property $pin arrival_max_rise]}]]
 }
 puts $report "after the tree\n[corner_slacks]"
+puts $report "clock offsets after the tree, placement estimates"
+foreach corner {slow fast} {
+  puts $report [clock_offsets $corner]
+}
 
 # Repair
 # Setup is repaired with scan_en low, as in functional operation, because

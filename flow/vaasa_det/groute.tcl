@@ -1,6 +1,8 @@
 # vaasa_det global route, then repair on the routed estimates
 source flow/scripts/load.tcl
 source flow/vaasa_det/views.tcl
+source flow/vaasa_det/clock_groups.tcl
+source flow/clock_budget.tcl
 read_corner_views
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
@@ -57,6 +59,10 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 puts $report "after repair\n[corner_slacks]"
+puts $report "clock offsets after global routing"
+foreach corner {slow fast} {
+  puts $report [clock_offsets $corner]
+}
 close $report
 
 save_stage groute

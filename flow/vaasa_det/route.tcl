@@ -12,6 +12,155 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 pnr_extraction_rules $platform_dir/rcx_patterns.rules
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
+# Clock trim
+# Arrivals before routing miss the extracted ones by up to 17 ps, so the
+# last buffer of each branch is sized again on the extracted wires. Each
+# tile's buffer takes the size and flavour that bring its clock pin nearest
+# the tiles' mean, and the registers' head buffer the one that brings the
+# group furthest from the tiles' registers nearest, against the balance
+# target of each corner.
+source flow/vaasa_det/clock_groups.tcl
+source flow/clock_budget.tcl
+set block [ord::get_db_block]
+set trim_report [open $build_dir/clock_trim.rpt w]
+pnr_extract
+puts $trim_report "clock offsets after extraction, before the trim"
+foreach corner {slow fast} {
+  puts $trim_report [clock_offsets $corner]
+}
+
+proc pin_mean {corner} {
+  set pins [tile_pin_arrivals $corner]
+  expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}
+}
+
+proc trim_buffer {inst score} {
+  global clock_trim_sizes vt_flavours trim_report
+  set name [$inst getName]
+  set original [[$inst getMaster] getName]
+  set best $original
+  set best_score [eval $score]
+  $inst setDoNotTouch 0
+  foreach size $clock_trim_sizes {
+    foreach flavour $vt_flavours {
+      set master ${size}_ASAP7_75t_$flavour
+      replace_cell $name $master
+      set trial [eval $score]
+      if {$trial < $best_score} {
+        set best $master
+        set best_score $trial
+      }
+    }
+  }
+  replace_cell $name $best
+  $inst setDoNotTouch 1
+  puts $trim_report [format "trim %s: %s to %s, score %.2f" $name $original $best $best_score]
+  expr {$best ne $original}
+}
+
+set trimmed {}
+foreach inst [$block getInsts] {
+  if {![string match clock_tile_* [$inst getName]]} continue
+  set pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
+  set targets [dict create slow [pin_mean slow] fast [pin_mean fast]]
+  set score [list apply {{pin targets} {
+    set worst 0.0
+    foreach corner {slow fast} {
+      set worst [expr {max($worst, abs([pin_arrival $pin $corner] - [dict get $targets $corner]))}]
+    }
+    return $worst
+  }} $pin $targets]
+  if {[trim_buffer $inst $score]} {
+    lappend trimmed $inst
+  }
+}
+# The head may also take its input from one stage further up, where the
+# chain came out a stage too long.
+set head [$block findInst clock_match_0]
+lassign [clock_groups] group_sinks group_of
+set score {apply {{} {
+  global tile_insertion_budget group_of clock_balance_limit
+  set worst 0.0
+  foreach corner {slow fast} {
+    set tiles [expr {[pin_mean $corner] + [dict get $tile_insertion_budget $corner]}]
+    set sums {}
+    set counts {}
+    dict for {name time} [corner_arrivals $corner] {
+      if {![dict exists $group_of $name]} continue
+      set group [dict get $group_of $name]
+      dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $time}]
+      dict incr counts $group
+    }
+    dict for {group sum} $sums {
+      set offset [expr {$sum / [dict get $counts $group] - $tiles}]
+      set worst [expr {max($worst, abs($offset) / [dict get $clock_balance_limit $corner])}]
+    }
+  }
+  return $worst
+}}}
+set head_input [[$head findITerm A] getNet]
+set stage ""
+foreach iterm [$head_input getITerms] {
+  if {[$iterm isOutputSignal] && [string match clock_match_* [[$iterm getInst] getName]]} {
+    set stage [$iterm getInst]
+  }
+}
+set kept_score [eval $score]
+if {$stage ne ""} {
+  set upstream [[$stage findITerm A] getNet]
+  $head setDoNotTouch 0
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $upstream
+  if {[eval $score] < $kept_score} {
+    puts $trim_report [format "trim: %s bypassed, worst group %.2f of its limit against %.2f" [$stage getName] \
+      [eval $score] $kept_score]
+    $stage setDoNotTouch 0
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $head_input
+    lappend trimmed $head
+  } else {
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $head_input
+  }
+  $head setDoNotTouch 1
+}
+if {[trim_buffer $head $score] && [lsearch -exact $trimmed $head] < 0} {
+  lappend trimmed $head
+}
+
+# A new size needs a legal site and new wires on its two nets. Every other
+# cell is held where it is.
+if {[llength $trimmed]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $trimmed $inst] >= 0} continue
+    lappend held [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  global_route -start_incremental
+  foreach inst $trimmed {
+    foreach term {A Y} {
+      set net [[$inst findITerm $term] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  pnr_extract
+}
+puts $trim_report "clock offsets after extraction and the trim"
+foreach corner {slow fast} {
+  puts $trim_report [clock_offsets $corner]
+}
+close $trim_report
+
 # Port hold trim
 # Hold repair before routing reads the clock of the input port registers
 # about 17 ps later at the fast corner than the extracted layout does, so
@@ -66,6 +215,7 @@ proc path_slack {pin min_max corner} {
 
 set trimmed {}
 set removed {}
+set slowed_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
   set chain [port_chain $bterm]
@@ -103,9 +253,45 @@ foreach bterm [$block getBTerms] {
       set delay [expr {max($delay, [get_property [get_pins $name/Y] arrival_min_$edge] \
         - [get_property [get_pins $name/A] arrival_min_$edge])}]
     }
-    if {$hold - $delay - $hold_trim_guard < $routed_hold_margin} break
-    set hold [expr {$hold - $delay}]
-    lappend removed $inst
+    if {$hold - $delay - $hold_trim_guard >= $routed_hold_margin} {
+      set hold [expr {$hold - $delay}]
+      lappend removed $inst
+      continue
+    }
+
+    # One more buffer can go where the rest, slowed to the slower flavour of
+    # their own size, make up the hold that it took. A buffer costs about
+    # twice as much at the slow corner as at the fast one, so the path
+    # gains setup.
+    set setup_before [path_slack $pin max slow]
+    set slow_delay 0
+    foreach edge {rise fall} {
+      set slow_delay [expr {max($slow_delay, [get_property [get_pins $name/Y] arrival_max_$edge] \
+        - [get_property [get_pins $name/A] arrival_max_$edge])}]
+    }
+    set spare [expr {$hold - $delay - $hold_trim_guard}]
+    set slowed {}
+    foreach other [lreverse $buffers] {
+      if {$other eq $inst || $other in $removed || [$other isDoNotTouch]} continue
+      set master [[$other getMaster] getName]
+      if {![regexp {^(.*_)SL$} $master -> stem]} continue
+      set before [path_slack $pin min fast]
+      replace_cell [literal [$other getName]] ${stem}L
+      set spare [expr {$spare + [path_slack $pin min fast] - $before}]
+      lappend slowed [list $other $master]
+      if {$spare >= $routed_hold_margin} break
+    }
+    if {$spare >= $routed_hold_margin && [path_slack $pin max slow] + $slow_delay > $setup_before} {
+      lappend removed $inst
+      incr slowed_buffers [llength $slowed]
+      set hold [expr {[path_slack $pin min fast] - $delay}]
+      continue
+    }
+    foreach entry $slowed {
+      lassign $entry other master
+      replace_cell [literal [$other getName]] $master
+    }
+    break
   }
 }
 
@@ -130,7 +316,7 @@ foreach inst $removed {
 }
 set trimmed [lmap inst $trimmed {expr {$inst in $removed ? [continue] : $inst}}]
 puts "route: on input port paths, [llength $trimmed] hold buffers swapped for faster ones\
-  and [llength $removed_names] removed"
+  and [llength $removed_names] removed, $slowed_buffers slowed to make up the hold"
 
 if {[llength $reroute]} {
   global_route -start_incremental

@@ -77,7 +77,24 @@ set clock_routing_layers M4-M7
 # them, so that their 50 ps of input hold needs no buffers.
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_max_skew 60
+set clock_max_skew 30
+
+# Trunk and matched branch
+# The tiles hang on a trunk of their own, laid over the SRAMs just above
+# them, and the registers' tree on a chain of the tile's buffer kinds at
+# the trunk's centre, long enough to meet the tile's insertion budget.
+set clock_trunk_buffer BUFx16f_ASAP7_75t_L
+set clock_column_buffer BUFx12f_ASAP7_75t_L
+set clock_tile_buffer BUFx8_ASAP7_75t_L
+set clock_match_buffer BUFx8_ASAP7_75t_L
+set clock_trunk_y 150.0
+set clock_trunk_pitch 250.0
+set clock_port_gap 2.0
+set clock_pin_gap 2.0
+set clock_match_step 25.0
+set clock_match_limit 12
+set clock_trim_sizes {BUFx4 BUFx5 BUFx8 BUFx10 BUFx12f}
+set clock_balance_limit {slow 15.0 fast 10.0}
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 100
@@ -89,14 +106,14 @@ set sram_clock_tolerance 15
 # Repair margins
 # Sign-off's extraction read hold up to 3.1 ps worse than the flow's and
 # setup up to 2.4 ps worse, and routing took up to 4 ps of hold from the
-# global routes. Flat timing moves the port reference later by the tiles'
-# registers, which took about 7 ps from the input paths. Hold repair may
-# pad up to 40% of the cells, over its default limit of 20%. On routed
-# wires, repair and the port hold trim keep the same 8 ps, of which
-# sign-off read up to 2.2 ps less on the trimmed port paths.
+# global routes. Hold repair may pad up to 40% of the cells, over its
+# default limit of 20%. On routed wires, repair and the port hold trim keep
+# 5 ps, which covers sign-off's extraction. Flat timing counts the port
+# budgets from the top's own registers, as sign-off does, so it needs no
+# more; with the tiles' registers in its reference it took 7 ps more.
 set hold_margin 8
 set setup_margin 10
-set routed_hold_margin 8
+set routed_hold_margin 5
 set hold_buffer_percent 40
 set hold_trim_guard 2
 set hold_trim_masters {}

@@ -6,7 +6,8 @@ TOP_RTL := rtl/common/vaasa_pkg.sv rtl/common/clock_gate.sv rtl/common/reset_syn
 	rtl/common/h_sram.sv rtl/common/obs_sram.sv rtl/common/resid_sram.sv \
 	$(sort $(wildcard rtl/top/*.sv))
 TOP_SDC := constraints/vaasa_det.sdc
-TOP_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/views.tcl $(TOP_SDC)
+TOP_FLOW := flow/scripts/load.tcl $(PNR_HOOKS) $(TOP_FLOW_DIR)/settings.tcl $(TOP_FLOW_DIR)/views.tcl $(TOP_SDC) \
+	flow/clock_budget.tcl $(TOP_FLOW_DIR)/clock_groups.tcl
 
 # The tile's abstract and timing views, from its own build unless given
 TOP_TILE_VIEWS ?= build/det_tile
@@ -183,6 +184,29 @@ flat-timing:
 	done; done
 	@cat $(FLAT)/func_slow.txt $(FLAT)/func_fast.txt $(FLAT)/shift_slow.txt $(FLAT)/shift_fast.txt | tee $(FLAT)/summary.txt
 	@! grep -E '(setup|hold) -[0-9]' $(FLAT)/summary.txt > /dev/null || { echo "flat-timing: negative slack"; exit 1; }
+
+# Clock balance: the tile's insertion on the routed tile, and the block's
+# insertion and every register group's offset from the tiles in the routed
+# top with its tiles, each at SS, TT and FF, against the published budgets
+# and the balance target. Bad copies of the figures must fail the check.
+BALANCE := build/balance
+BALANCE_TOP ?= $(TOP)
+
+.PHONY: balance-check
+balance-check:
+	@test -f build/det_tile/VIEWS_READY || { echo "balance-check: build/det_tile/VIEWS_READY is missing"; exit 1; }
+	@mkdir -p $(BALANCE)
+	@rm -f $(BALANCE)/*.txt $(BALANCE)/*.log
+	@for corner in slow typical fast; do \
+		ARRIVAL_DRIVER=0 ARRIVAL_CORNER=$$corner DESIGN=det_tile $(PNR) scripts/clock_arrival.tcl \
+		> $(BALANCE)/tile_$$corner.log 2>&1 || { tail -5 $(BALANCE)/tile_$$corner.log; exit 1; }; \
+		BALANCE_CORNER=$$corner BALANCE_TOP_NETLIST=$(BALANCE_TOP)/final.v BALANCE_TOP_SPEF=$(BALANCE_TOP)/final.spef \
+		BALANCE_TILE_NETLIST=build/det_tile/final.v BALANCE_TILE_SPEF=build/det_tile/det_tile_$$corner.spef \
+		BALANCE_REPORT=$(BALANCE)/top_$$corner.txt $(PNR) scripts/clock_balance.tcl \
+		> $(BALANCE)/top_$$corner.log 2>&1 || { tail -5 $(BALANCE)/top_$$corner.log; exit 1; }; \
+	done
+	scripts/balance_summary --budget flow/clock_budget.tcl --sdc $(TOP_SDC) --dir $(BALANCE) | tee $(BALANCE)/summary.txt
+	tests/run_balance_check $(BALANCE) flow/clock_budget.tcl $(TOP_SDC) $(BALANCE)/bad
 
 # Equivalence of the routed netlist against the RTL, with the tile and the
 # SRAMs as black boxes
