@@ -65,7 +65,7 @@ runs/vaasa_det_eco_region.png: $(call stamps,$(ECO)/final.def $(ECO_FLOW_DIR)/pi
 		$(TOP_OPENROAD) $(ECO_FLOW_DIR)/picture.tcl)
 
 # Equivalence of the ECO's netlist with the patched RTL
-.PHONY: synth-vaasa_det_eco eco-vaasa_det_eco gds-vaasa_det_eco equiv-vaasa_det_eco pins-vaasa_det_eco eco-lef-vaasa_det_eco \
+.PHONY: balance-check-eco synth-vaasa_det_eco eco-vaasa_det_eco gds-vaasa_det_eco equiv-vaasa_det_eco pins-vaasa_det_eco eco-lef-vaasa_det_eco \
 	flat-timing-eco scan-shift-eco floorplan-vaasa_det_eco slvt-vaasa_det_eco picture-vaasa_det_eco
 synth-vaasa_det_eco: $(ECO)/synth.v
 eco-vaasa_det_eco: $(ECO)/final.odb $(ECO)/changes.txt
@@ -98,6 +98,9 @@ slvt-vaasa_det_eco: $(ECO)/final.odb
 flat-timing-eco: $(ECO)/final.odb
 	$(MAKE) --no-print-directory flat-timing FLAT=$(ECO)/flat_timing \
 		FLAT_TOP_NETLIST=$(ECO)/final.v FLAT_TOP_SPEF=$(ECO)/final.spef
+
+balance-check-eco: $(ECO)/final.odb
+	$(MAKE) --no-print-directory balance-check BALANCE=$(ECO)/balance BALANCE_TOP=$(ECO)
 
 scan-shift-eco: $(ECO)/final.odb
 	tests/run_scan_shift --top-def $(ECO)/final.def
