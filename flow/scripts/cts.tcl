@@ -25,6 +25,8 @@ set clock_port [$block findBTerm core_clk]
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set stage_location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
 # The new cell and net take plain names, since the insertion numbers them.
+# A net must not share its cell's name: the parasitics file would then read
+# the net's nodes as pins of the cell and drop them.
 set index 0
 foreach cell $clock_stage_cells {
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
@@ -33,7 +35,7 @@ foreach cell $clock_stage_cells {
   set stage [[lindex [[$clock_port getNet] getITerms] 0] getInst]
   set stage_net [[$stage findITerm Y] getNet]
   $stage rename clock_stage_$index
-  $stage_net rename clock_stage_$index
+  $stage_net rename clknet_stage_$index
   incr index
 }
 set_dont_touch [get_cells clock_stage_*]

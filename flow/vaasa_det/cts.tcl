@@ -108,13 +108,16 @@ while {$net ne $clock_root} {
 # between the columns, then in two halves of an H to each column, and down
 # to a buffer beside each tile's clock pin. Every tile pin is reached
 # through the same number of stages of the same cells.
+# Each buffer's output net is named apart from the buffer: with one name for
+# both, the parasitics file reads the net's nodes as pins of the buffer, and
+# timing that reads the file back drops the net's wire.
 proc clock_buffer {name master x y input} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block clknet_$name]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   $inst setDoNotTouch 1
