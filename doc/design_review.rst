@@ -14,7 +14,9 @@ releases; its fix is the fixed pin plan of release 1.3. Cases 21 to 23
 come from a reading of the plan for release 1.4, the τ floor made as an ECO
 on release 1.3's routed top. Cases 24 to 28 come from a reading of
 release 1.4 and of the plan for release 1.5, the tile's power recovery.
-Case 29 was found in the top rebuilt on release 1.5's tile.
+Case 29 was found in the top rebuilt on release 1.5's tile. Cases 30 to 38
+come from a reading of release 1.5 and of the plan for release 1.6, the
+clock latency by budget.
 The table keeps each finding, the fix that is
 now in the specification, and the test or run that covers it. Bench runs are named by
 their plusargs, as in the verification plan.
@@ -106,4 +108,34 @@ their plusargs, as in the verification plan.
      routed again, and the routed repair then pads the ends it             takes the Vt flavour of its size that gives the most setup      ``runs/top.rst`` (ECO +0.07 to +16.9 ps setup);
      left short with whole buffers; on release 1.5's tile the              while hold keeps the routed margin in both modes; the flavours  the release run
      ECO's input port setup fell to +0.07 ps at sign-off                   share a footprint, so nothing is routed again
+30   a listed goal cannot stand beside SIGNOFF PASS: release     high      release 1.6 is signed off only when the tile's power goal is    the release run's sign-off verdicts at the three
+     1.5's tile was OPEN on its power goal, and ``levels``                 met; a listed goal means the release is not signed off, and     levels; the README's release section
+     carried that to both tops                                             the README says so
+31   the top's tree was balanced anew against each tile view,    high      clock latency by budget at both levels (Implementation plan,    ``make balance-check`` and ``balance-check-eco``
+     so the top's registers ran from 24 ps before to 26 ps                 section "Release 1.6: clock latency by budget"): the tile       in CI and make signoff; ``runs/clock.rst``
+     after the tiles' between similar trees, and the block's               reaches its budget through a root stage, and the top's tree is
+     insertion moved with every tree                                       built to that budget
+32   the recovery stage spent 17 ps of the tile's setup for      medium    sizing applied in parts, each part taken back alone where its   ``runs/recover.rst`` and ``runs/power.rst``, a row
+     0.05 mW, and its sizing was taken back whole when one end             ends land short, and buffer removal kept where the power saved  per variant with the setup spent beside the power
+     landed 5 fs short                                                     is worth the setup spent                                        saved
+33   project files cited a plan that no file of the project      low       the plans of releases 1.5 and 1.6 are in ``doc/plan.rst``, and  the citations in ``signoff/det_tile.toml`` and
+     holds                                                                 the citations name it and its section                           ``runs/``
+34   flat timing counted the port budgets from a mean over       high      flat timing counts from the mean arrival at the top's own       ``make flat-timing``; release 1.5's top at FF
+     every register, nine tenths of them in the tiles, a                   registers, as the top's sign-off and the hand-off constraints   reads chan_data[36] hold +2.8 ps with the old
+     reference that no other view uses                                     do                                                              reference and +8.0 ps with the top's own
+                                                                                                                                           (``runs/clock.rst``)
+35   a root stage cannot meet ±5 ps by its count alone, and the  medium    the budget lies one stage above the latest tree to be tried,    ``build/det_tile/clock_stage.rpt`` of every build
+     budget had no definition                                              measured without a driver as the views are written; the stage   (the stage fails the build outside the tolerance);
+                                                                           cell that drives the wire to the root is sized on the routed,   ``make arrival-det_tile`` with and without the
+                                                                           extracted tile                                                  driver
+36   most of the cross-corner offset is variation, and the port  medium    the budgets stay as low as the trees need and the trunk short;  sign-off slack of the top, flat timing and the
+     paths pay about 14% of the block's insertion in the gap               the top's hold buffers are counted but not expected to fall     hold census before and after (``runs/clock.rst``)
+     between the reference register's late and a port
+     register's early arrival
+37   the published insertion's tolerance was not in the          medium    every port delay's max grows and its min falls by the           sign-off ``slack`` and ``sdc`` of both tops with
+     constraints, so a block T ps off the figure lost T of port            tolerance, 5 ps, in the top's constraints and in the hand-off   the widened delays; the balance check compares the
+     hold unseen                                                           constraints                                                     constraints' tolerance with the published one
+38   matched stages do not balance by construction: arrivals     medium    the top's clock trim sizes each tile's buffer and the           ``build/vaasa_det/clock_trim.rpt`` (offsets after
+     before routing were up to 17 ps off the extracted ones                registers' head buffer on the extracted top                     the tree, after global routing and after
+                                                                                                                                           extraction); the balance check
 ===  ==========================================================  ========  ==============================================================  ==================================================

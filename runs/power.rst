@@ -5,7 +5,7 @@ The tile's power on the workload is sign-off's ``power_mw`` for det_tile:
 the locked bench's workload run on the routed netlist with extracted
 parasitics, at the typical corner, at the signed-off period. Release 1.4
 reads 14.752 mW; release 1.5 aims for at most 13.27 mW, 10% less, by
-implementation alone (the architecture, section "Release 1.5: tile power
+implementation alone (Implementation plan, section "Release 1.5: tile power
 recovery").
 
 Every figure on this page comes from ``make power-det_tile``, which runs

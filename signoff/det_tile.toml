@@ -74,7 +74,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 # Release 1.5 aims the tile's power on the workload 10% below release 1.4's
-# 14.752 mW (the architecture, section "Release 1.5: tile power recovery").
+# 14.752 mW (Implementation plan, section "Release 1.5: tile power recovery").
 [[goal]]
 figure = "power_mw"
 max = 13.27
