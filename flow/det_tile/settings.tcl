@@ -99,22 +99,6 @@ set hold_margin 10
 # Repair after routing
 set routed_hold_margin 5
 
-# Power recovery after routing
-# Sizing runs on one square of a 6 x 6 grid over the core at a time, about
-# 900 cells. It aims 2 ps past the setup margin, because rerouting the
-# resized cells moved ends by up to 4.3 ps.
-set recover_part_grid {6 6}
-set recover_sizing_aim 2
-
-# A buffer is removed only where its power pays for the setup that it
-# spends, at 0.035 uW for each ps taken under the routed tile's worst
-# setup. That is what sizing returned on this tile: 133 uW on the workload
-# for 3,751 ps taken under that figure, summed over the ends. The power is
-# the buffer's own internal and leakage power at 0.135 transitions per
-# cycle, the workload's mean on the outputs of the hold and repair buffers.
-set recover_buffer_activity 0.135
-set recover_uw_per_ps 0.035
-
 # Finish
 # Every row is filled, one site at the least, with fillers of the flavour
 # beside them. The netlist leaves out the cells that carry no logic.
