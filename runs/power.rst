@@ -248,9 +248,9 @@ Release 1.6: slack for power again
 Run I of release 1.5 was dropped on flat timing alone, when the top's tree
 was still balanced against each new tile view. With the tile's insertion
 now a budget and the top's tree built to it, we took the lever again. The
-router's setting is reached through the hook ``pnr_spend_slack``, and
-``spend_slack_stages`` in ``flow/det_tile/settings.tcl`` names the stages
-that use it. The router keeps the setting in the database, so a stage that
+router's setting was reached through a hook of its own, with a list of the
+stages that use it in the tile's settings; neither is in the flow, since
+the lever was dropped. The router keeps the setting in the database, so a stage that
 does not state it inherits it from the one before: a database written with
 it on read back as ``-spend_slack 1`` in a new session. Every stage that
 places or repairs therefore states it, on or off. On S1 below, the stage
@@ -263,12 +263,12 @@ remaining slack to power with a check of every end, so the setting would
 only move ends closer to zero ahead of sign-off's derates.
 
 The reference is the current flow with the setting off (tree D, root delay
-stage, recovery). Sign-off's power check first stopped on its netlist,
-because the root stage's cell and net both had the name ``clock_stage_0``,
-which Verilog does not allow. The net is now ``clock_stage_net_0``. The
-tile rebuilt with the switch off gives the same ``final.def`` and
-``final.v`` as before, that name apart, and the top rebuilt on it gives the
-same figures.
+stage, recovery by part). Sign-off's power check first stopped on its
+netlist, because the root stage's cell and net both had the name
+``clock_stage_0``, which Verilog does not allow. The net was renamed, as it
+is in the flow (``clknet_stage_0``). The tile rebuilt with the switch off
+gives the same ``final.def`` and ``final.v`` as before, that name apart,
+and the top rebuilt on it gives the same figures.
 
 Try S1 used the setting in global placement, placement, the clock-tree
 stage's repair and the global route's repair. The tile passed sign-off's
@@ -345,7 +345,7 @@ and ``build/so/slack_s1_tile``), flat timing and the balance check are
 ``make flat-timing flat-timing-eco balance-check balance-check-eco``, and
 the gate is ``make gate-vaasa_det``. The arrival is without a driver.
 
-The setting stays off (``set spend_slack_stages {}``). Both tries show
+The setting is not in the flow. Both tries show
 that any change before the tree builds the tile's tree anew, and its
 insertion moved from −18 to +4 ps against the reference with the same
 stage cell. The root stage can take up a tree that is too early only down
