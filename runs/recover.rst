@@ -340,3 +340,8 @@ What failed or went unchecked
   towards removal. Only one rate was run.
 - Sign-off timing was run on K alone. S and SB0 have flow timing and power
   only.
+- The stage by part is not in the release flow. The top rebuilt on K's
+  views (``/var/cache/top_K1``) missed its own setup by 1.8 ps and flat
+  setup by 3.5 ps at the observation inputs, and its chan and bank groups
+  lay 17 ps before the tiles at FF. The flow keeps release 1.5's stage
+  until the top holds those ports on any tile (``runs/clock.rst``).
