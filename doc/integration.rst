@@ -14,6 +14,23 @@ rebuilt around it. It comes from one release run from a clean checkout
 the top and of the ECO's top. Unless a line says otherwise, the figures on
 this page come from that run and describe the ECO's top.
 
+What changes in release 1.6
+---------------------------
+
+Release 1.6 is not released yet: the views that this page describes are
+still release 1.5's. Its flow builds the block to published clock
+insertion budgets, which section Clock gives, so that the SoC can clock
+the block's neighbours by a fixed figure from that release on:
+
+* the block's insertion delay becomes 452, 346 and 286 ps at SS, TT and FF
+  with a tolerance of 5 ps, against release 1.5's measured 445.7, 337.7
+  and 276.6 ps, which moved with every tile;
+* every port delay in the constraints widens by that tolerance, so the
+  maximum input and output delays grow by 5 ps and the minimums become
+  -5 ps;
+* the pins, the outline, the port budgets of section Ports and budgets and
+  the logic stay as they are.
+
 What changed in release 1.5
 ---------------------------
 
@@ -175,39 +192,43 @@ pin, so the SoC delivers the clock to the pin only.
 Every port budget below counts from the mean clock arrival at the block's
 own registers, not from the clock pin. The SoC should therefore clock the
 block's neighbours about one insertion delay later than it clocks the
-block's pin, as if the block's registers were leaves of its own tree. The
-insertion delay is the mean arrival over the top's registers, measured from
-core_clk by sign-off at each corner:
+block's pin, as if the block's registers were leaves of its own tree. From
+release 1.6 that insertion delay is a published budget with a tolerance,
+kept from release to release like the pins, and the block is built to it:
 
-======  ====================  ==============================================
-corner  insertion delay (ps)  source
-======  ====================  ==============================================
-SS      445.7                 ``clock_arrival_core_clk_func_SS_ns``
-TT      337.7                 ``clock_arrival_core_clk_func_TT_ns``
-FF      276.6                 ``clock_arrival_core_clk_func_FF_ns``
-======  ====================  ==============================================
+======  ==========================  ===============================
+corner  block insertion delay (ps)  tile insertion (ps), no driver
+======  ==========================  ===============================
+SS      452 ± 5                     225 ± 5
+TT      346 ± 5                     165 ± 5
+FF      286 ± 5                     131 ± 5
+======  ==========================  ===============================
 
-These figures are from the ECO top's sign-off report of the release run
-(``build/signoff/vaasa_det_eco/report.json``). Release 1.4's were 408.5,
-307.9 and 251.8 ps; they grew with the tile's own insertion, and they move
-with every new clock tree. They are the same in both modes. The same run
-measured a port skew of 21.6 ps at SS in func mode (17.7 ps at TT,
-15.5 ps at FF), the largest distance of the 270 port registers' arrivals
-from the mean, against the specification's 35.45 ps.
+The block's figure is the mean arrival over the top's own registers from
+core_clk, with a BUFx4 driving the pin as the constraints assume. The
+constraints widen every port budget by the tolerance of 5 ps: each maximum
+input and output delay is 5 ps larger than the table in Ports and budgets
+gives, and each minimum is -5 ps. A block whose mean arrival lies anywhere
+in the published band therefore meets the budgets against neighbours
+clocked by the published figure. The SoC should clock those neighbours by
+the figure in the table, not by the arrival that a particular netlist
+reads. ``make balance-check`` measures both insertions at every corner and
+fails outside the band.
 
-The tile's own clock, for flat timing with the tile's netlist and SPEF:
+The tile's figure is the mean arrival at its registers from its clock pin
+with no driver on the pin, as its timing views are written. It matters
+only for flat timing with the tile's netlist, and for the top's tree, which
+is built to it. The tile's slow view gives a clock-tree arc from
+207.0 ps (``min_clock_tree_path``, the earliest register) to 239.1 ps
+(``max_clock_tree_path``, the latest) at the smallest input slew, and
+the fast view 121.5 to 142.6 ps, rising edges (``runs/clock.rst``).
 
-======  ==========================  =========================
-corner  tile mean arrival (ps)      tile port skew, func (ps)
-======  ==========================  =========================
-SS      213.3 (release 1.4: 195.0)  11.3
-TT      155.5 (143.0)               7.7
-FF      122.3 (113.9)               6.0
-======  ==========================  =========================
-
-The tile's clock slew at TT is 38.9 ps (60 ps allowed), from the tile's
-sign-off report of the same run. In flat timing the tiles' registers come
-3.7 ps (SS) and 6.9 ps (FF) before the top's own.
+Inside the block the tiles hang on a trunk that runs from the pin along the
+spine to the centre and in an H to each column, and the top's registers on
+a chain matched to the tile's insertion. Each group of the top's registers
+lies within 15 ps of the tiles' mean arrival at SS and TT and within 10 ps
+at FF, which ``make balance-check`` checks on the routed top with its eight
+tiles.
 
 In the hand-off constraints the mean arrival is stood for by one register of
 the routed top, the one nearest the mean at every corner, which every port

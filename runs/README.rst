@@ -103,6 +103,15 @@ f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a
 4b87cdf  vaasa_det      top on S1's tile, flow   −5.6      −35.0   +5.5 ps   n/a       n/a    n/a           ``power.rst``
                         gate and balance fail
 4b87cdf  both           flat timing, S1          +3.6      0       +5.1 ps   n/a       n/a    n/a           ``power.rst``
+b8de1de  vaasa_det      top tree built to the    +6.1      0       +5.1 ps   0         0      top only      ``clock.rst``
+                        tile budget, routed
+b8de1de  both           flat timing; balance     +6.5      0       +4.7 ps   n/a       n/a    n/a           ``clock.rst``
+                        check passes
+9e94618  vaasa_det      sign-off slack, clocks,  +4.7      0       +2.7 ps   n/a       n/a    n/a           ``clock.rst``
+                        electrical, sdc,
+                        parasitics
+d318a6d  vaasa_det      top on the recovery-by-  −1.8      −7.4    +6.4 ps   0         0      top only      ``clock.rst``
+                        part tile
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

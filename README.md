@@ -12,6 +12,82 @@ instances of one logic-only tile, `det_tile`, under the top level
 The picture shows the routed top level: the north row of tiles, the spine
 with the residual, observation and H macros, and the mirrored south row.
 
+## Release 1.6, in progress
+
+Release 1.6 fixes the clock latency of both levels as budgets and builds
+both trees to them, so that the tile's power levers can be judged on a top
+whose balance does not move with the tile's tree
+([doc/plan.rst](doc/plan.rst), section "Release 1.6: clock latency by
+budget"). **It is not built as a release and not signed off.** No clean
+`make signoff` has run on it, and the tile's power goal of 13.27 mW is
+still missed: no lever met it with the top's checks met.
+
+What is in the flow (commits 511c9c1 to b8de1de):
+
+- The tile reaches an insertion budget of 225, 165 and 131 ps at SS, TT
+  and FF (no driver on its clock pin, tolerance 5 ps) through a root delay
+  stage sized on the routed, extracted tile. Tree D reads 224.5, 165.2
+  and 131.4 ps (`make arrival-det_tile`).
+- The top hangs the tiles on a trunk of its own and its registers on a
+  chain of the tile's buffer kinds, and trims the last buffer of each
+  branch on the extracted top ([runs/clock.rst](runs/clock.rst)).
+- The block's insertion is published at 452, 346 and 286 ps with a
+  tolerance of 5 ps, and the top's constraints widen every port budget by
+  that tolerance. The integration notes give both budgets.
+- Flat timing counts the port budgets from the top's own registers, as
+  sign-off and the hand-off constraints do. On release 1.5's top at FF,
+  `chan_data[36]` hold reads +8.0 ps against +2.8 ps with the old reference.
+- `make balance-check` and `balance-check-eco` measure both insertions and
+  each register group's offset from the tiles at every corner, fail outside
+  a budget or the target, and fail on bad copies of their figures in every
+  run. They run in CI and `make signoff`.
+- Unit testbenches for the tile's control mutants 91, 95 and 96 (`make
+  residual-unit`, `regfile-write`, `sequencer-unit`), each seen to fail on
+  its mutant; mutant 91 shows only with products two cycles behind the
+  residual word, which the tile never gives.
+
+Measured on the build of this flow at commit b8de1de (tree D with its
+stage, the top built to the budget), which repeats the first build of the
+top tree byte for byte: sign-off's slack, clocks, electrical, sdc and
+parasitics checks of the top (`/var/cache/so_top16b`, on commit 9e94618's
+identical build) and of the ECO, flat timing and the balance check of both
+tops, and `make handoff`. Release 1.5's figures are from its release run,
+and its group offsets from the balance check on that run's layouts:
+
+| figure | release 1.5 | release 1.6 flow |
+|---|---|---|
+| tile insertion SS/TT/FF, no driver | 200.0/146.8/116.4 ps (natural) | 224.5/165.2/131.4 ps |
+| block insertion SS/TT/FF | 447.5/338.2/276.4 ps | 451.6/345.5/285.9 ps |
+| group offsets from the tiles, SS | -8.5 to +6.3 ps | -10.9 to +3.7 ps |
+| group offsets, TT | -5.4 to +7.8 ps | -9.9 to -3.8 ps |
+| group offsets, FF | -2.9 to +9.7 ps | -8.3 to -3.4 ps |
+| top sign-off setup/hold | +20.0/+6.1 ps | +4.7/+2.7 ps, with the widened port budgets |
+| ECO sign-off setup/hold | +16.9/+6.1 ps | +5.7/+2.7 ps (`build/so/eco16`) |
+| hand-off readback | 11 of 11 | 11 of 11 in 205 s |
+| flat timing setup/hold | +4.9/+2.8 ps (old reference) | +6.5/+4.7 ps |
+| top hold buffers | 3,063 | 1,693 |
+| tile power | 14.142 mW | 14.114 mW (tree D with its stage) |
+
+The power levers, each on the balanced top (`runs/power.rst`,
+`runs/recover.rst`, `runs/wire.rst`):
+
+| lever | tile power | tile sign-off timing | top checks | kept |
+|---|---|---|---|---|
+| tree D with its root stage | 14.114 mW | met | met | yes |
+| recovery by part with priced buffers | 14.026 mW | met | top setup -1.8 ps at the obs inputs | no |
+| tree B (BUFx8 root), two stage cells | 13.758 mW | met | flat setup -1.3 ps, balance check fails | no |
+| tree G, tree E | 13.958, 13.976 mW | met | flat setup -7.5, -7.0 ps | no |
+| tree A | 14.131 mW | met | flat setup -8.0 ps | no |
+| slack given to power from global placement on | 13.873 mW | met | top setup -5.6 ps, balance check fails | no |
+| activity-weighted placement, stall found and fixed | 13.917 mW | met | not judged on the balanced top | no |
+
+Every lever that met the tile's own checks was lost at the top, in the
+same place: the top is rebuilt from synthesis on every new tile view, and
+the setup of the observation input ports, at about 0 to 6 ps, moves by
+5 to 25 ps from build to build. Put into D's unchanged top,
+every tree candidate passed flat timing. The weaknesses and what is open
+are listed in [runs/clock.rst](runs/clock.rst).
+
 ## Release 1.5
 
 Release 1.5 lowers the tile's power on the workload by implementation
