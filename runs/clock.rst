@@ -164,8 +164,8 @@ slack, clocks, electrical, sdc and parasitics checks then passed on the top
 (``/var/cache/so_top16b``) at +4.7 ps of setup and +2.7 ps of hold, and on
 the tile at +12.8 ps and +7.8 ps.
 
-The flow at commit b8de1de rebuilt this tile and top byte for byte in
-``build/`` (flat timing +6.5/+4.7 ps and ECO +5.8/+4.4 ps, both balance
+The flow at commit b8de1de rebuilt this tile and top in ``build/`` with
+the same figures (flat timing +6.5/+4.7 ps and ECO +5.8/+4.4 ps, both balance
 checks pass, the flow gate of the top +6.1/+5.1 ps). On that build the
 ECO's top passed sign-off's slack, clocks, electrical, sdc and parasitics
 checks (``build/so/eco16``) at +5.7 ps of setup and +2.7 ps of hold, with

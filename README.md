@@ -47,10 +47,10 @@ What is in the flow (commits 511c9c1 to b8de1de):
   residual word, which the tile never gives.
 
 Measured on the build of this flow at commit b8de1de (tree D with its
-stage, the top built to the budget), which repeats the first build of the
-top tree byte for byte: sign-off's slack, clocks, electrical, sdc and
+stage, the top built to the budget), whose figures equal those of the first
+build of the top tree: sign-off's slack, clocks, electrical, sdc and
 parasitics checks of the top (`runs/signoff/partial-1.6.txt`, the top on commit 9e94618's
-identical build) and of the ECO, flat timing and the balance check of both
+build of the same flow) and of the ECO, flat timing and the balance check of both
 tops, and `make handoff`. Release 1.5's figures are from its release run,
 and its group offsets from the balance check on that run's layouts:
 
