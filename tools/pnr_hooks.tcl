@@ -82,6 +82,15 @@ proc pnr_recover_power {setup_margin hold_margin} {
   repair_timing -recover_power 100 -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
+# Slack for power in timing-driven placement and setup repair: with 1,
+# those steps give the slack above their target to area and power; with 0,
+# they stop at the target. The setting is kept in the database and holds in
+# every later stage that reads it, so each stage that places or repairs
+# states it.
+proc pnr_spend_slack {enable} {
+  set_opt_config -spend_slack $enable
+}
+
 # A trial of netlist and wiring edits that can be taken back whole, the
 # parasitics included. Trials nest.
 proc pnr_trial_begin {} {
