@@ -60,6 +60,16 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {}
 
+# Slack for power
+# Timing-driven placement and setup repair give the slack above their
+# target to area and power in the stages listed (global_place, place, cts,
+# global_route, route). It stays off. In global placement and the repairs
+# before routing it read 13.873 mW against 14.114 with the tile's timing
+# met, but the tile's tree came out with 539 buffers against 407, and the
+# top then failed its balance check and its own setup. Without global
+# placement the tree missed its insertion budget by 7.6 ps (runs/power.rst).
+set spend_slack_stages {}
+
 # Placement
 # The tile is placed without region guidance. Lanes held in bands along the
 # pin edge lengthened the wires by a fifth and put 7% of the die over its

@@ -5,6 +5,7 @@ read_views {slow fast}
 read_db $build_dir/placed.odb
 read_constraints
 set_dont_use $dont_use
+pnr_spend_slack [expr {"cts" in $spend_slack_stages}]
 
 # Tree
 # The clock trunk runs on M5, which has a third of the resistance that the

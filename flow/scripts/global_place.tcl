@@ -4,6 +4,7 @@ source flow/scripts/load.tcl
 read_views slow
 read_db $build_dir/scan.odb
 read_constraints
+pnr_spend_slack [expr {"global_place" in $spend_slack_stages}]
 
 # Routability-driven placement spreads the register file's read trees, the
 # tile's one crowded spot: the router's tightest area fell from 108% to 102%

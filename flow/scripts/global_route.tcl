@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+pnr_spend_slack [expr {"global_route" in $spend_slack_stages}]
 
 # Route
 # Without -allow_congestion the router stops on overflow, so the stage

@@ -5,6 +5,7 @@ read_views slow
 read_db $build_dir/stitched.odb
 read_constraints
 set_dont_use $dont_use
+pnr_spend_slack [expr {"place" in $spend_slack_stages}]
 
 # Repair
 # The stitched chains add short nets only, so the global placement stands.

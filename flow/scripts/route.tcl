@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
+pnr_spend_slack [expr {"route" in $spend_slack_stages}]
 pnr_extraction_rules $platform_dir/rcx_patterns.rules
 
 # Route
