@@ -95,6 +95,14 @@ f1a54b3  vaasa_det_eco  release 1.5 run: OPEN    +16.9     0       +6.1 ps   0  
                         (levels)
 f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a       n/a    n/a           ``release.rst``
                         both tops
+4b87cdf  det_tile       current flow, sign-off   +12.8     0       +7.8 ps   n/a       n/a    5,518 µm²     ``power.rst``
+                        timing: 14.114 mW
+4b87cdf  det_tile       slack for power S1,      +11.4     0       +8.0 ps   n/a       n/a    5,455 µm²     ``power.rst``
+                        sign-off timing:
+                        13.873 mW
+4b87cdf  vaasa_det      top on S1's tile, flow   −5.6      −35.0   +5.5 ps   n/a       n/a    n/a           ``power.rst``
+                        gate and balance fail
+4b87cdf  both           flat timing, S1          +3.6      0       +5.1 ps   n/a       n/a    n/a           ``power.rst``
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -241,3 +241,121 @@ stage, which brought it to +16.9 ps.
 What was not checked: the placement weights and slack-for-power runs have
 no sign-off timing; candidates A to H had power, route timing and flat
 timing only, and D and J alone had sign-off's slack and clocks checks.
+
+Release 1.6: slack for power again
+----------------------------------
+
+Run I of release 1.5 was dropped on flat timing alone, when the top's tree
+was still balanced against each new tile view. With the tile's insertion
+now a budget and the top's tree built to it, we took the lever again. The
+router's setting is reached through the hook ``pnr_spend_slack``, and
+``spend_slack_stages`` in ``flow/det_tile/settings.tcl`` names the stages
+that use it. The router keeps the setting in the database, so a stage that
+does not state it inherits it from the one before: a database written with
+it on read back as ``-spend_slack 1`` in a new session. Every stage that
+places or repairs therefore states it, on or off. On S1 below, the stage
+databases read ``-spend_slack 1`` from ``global_place.odb`` to
+``global_route.odb`` and 0 from ``routed.odb`` to ``final.odb``.
+
+The routed repair was left out of both tries. It aims at 0 ps on the
+flow's own extraction, and the recovery stage after it already gives the
+remaining slack to power with a check of every end, so the setting would
+only move ends closer to zero ahead of sign-off's derates.
+
+The reference is the current flow with the setting off (tree D, root delay
+stage, recovery). Sign-off's power check first stopped on its netlist,
+because the root stage's cell and net both had the name ``clock_stage_0``,
+which Verilog does not allow. The net is now ``clock_stage_net_0``. The
+tile rebuilt with the switch off gives the same ``final.def`` and
+``final.v`` as before, that name apart, and the top rebuilt on it gives the
+same figures.
+
+Try S1 used the setting in global placement, placement, the clock-tree
+stage's repair and the global route's repair. The tile passed sign-off's
+slack, clocks and electrical checks and read 0.241 mW less. The repairs rebuilt far less logic (1,043 cells against
+2,063) and left fewer repair buffers, but the new placement gave the tree
+builder other clusters::
+
+    reference  [INFO CTS-0018]     Created 407 clock buffers.
+    S1         [INFO CTS-0018]     Created 539 clock buffers.
+
+That tree ran 4.3 ps later at SS with the smallest stage cell, so the
+clock stage chose BUFx10 in place of BUFx8, and the tile's clock pin grew
+from 0.999 to 1.353 fF in the slow Liberty. The top, rebuilt on the new
+views, came out of its tree with the chan registers 13.4 ps after the
+tiles at FF (−5.2 ps on the reference, target 10 ps). The trim brought
+them in by taking a BUFx12f for the head of the registers' tree (BUFx8_SL
+on the reference), which moved all of the top's registers about 7 ps
+earlier at SS::
+
+    FAIL  block insertion        slow       445.2 ps   target  452.0 +/- 5.0 ps
+    FAIL  offset soft            slow       -15.4 ps   target    0.0 +/- 15.0 ps
+    flow_gate: FAIL slack: setup -5.6 ps, not listed in signoff/pending
+
+The failing setup ends are the obs input port registers
+(``u_parser.in_data_q``, 12 ends, worst ``obs_data[52]``, total −35.0 ps).
+Their port delay counts from the mean arrival, which the tiles' registers
+set, so a capture clock 7 ps earlier takes 7 ps from them. Flat timing of
+both tops still met.
+
+Try S2 was the correction: no setting in global placement, so that the
+registers start where they did on the reference. Global placement was
+indeed the same, but the placement repair moved and resized enough cells
+that the tree came out different again (435 buffers, latency 203.5 to
+227.9 ps), and 20 ps earlier. The clock stage cannot shorten a tree, and
+the build stopped::
+
+    as routed   BUFx4_ASAP7_75t_L   slow 217.8 ps (budget 225.0)  fast 123.4 ps (budget 131.0)
+    clock_stage: insertion -7.6 ps off the budget, over the tolerance of 5.0 ps
+
+=================================  ==============  ==============  ==============
+figure                             reference       S1              S2
+=================================  ==============  ==============  ==============
+stages with the setting            none            global_place,   place, cts,
+                                                   place, cts,     global_route
+                                                   global_route
+power_mw                           14.114          13.873          not run
+clock-tree buffers (cells, mW)     407, 2.168      539, 2.298      435, not run
+repair buffers                     1,172, 0.888    905, 0.782
+logic rebuilt by repair            2,063, 0.491    1,043, 0.223
+hold buffers                       2,079, 0.320    2,322, 0.292
+lanes 0 to 3 (mW)                  6.021           6.087
+internal, switching, clock (mW)    8.433, 5.602,   8.311, 5.490,
+                                   2.316           2.445
+flow setup, hold routed (ps)       +24.2, +8.0     +17.0, +8.9     +14.3, +8.6
+flow setup, hold final (ps)        +9.8, +8.0      +5.8, +9.0      +7.7, +8.6
+                                                                   (recovered)
+clock stage, SS/FF (ps)            BUFx8_SL,       BUFx10_SL,      BUFx4, 217.8/
+                                   224.5/131.4     224.3/130.9     123.4, failed
+arrival SS/TT/FF (ps)              224.5/165.2/    224.3/164.7/    not run
+                                   131.4           130.9
+sign-off setup, hold (ps)          +12.8, +7.8     +11.4, +8.0     not run
+flat setup, hold, top (ps)         +6.5, +4.7      +3.6, +5.2      not run
+flat setup, hold, ECO (ps)         +5.8, +4.4      +3.6, +5.1      not run
+balance check, top and ECO         pass            fail (2 of 25)  not run
+flow gate of the top (ps)          +6.1, +5.1      −5.6, +5.5      not run
+result                             current flow    dropped         dropped
+=================================  ==============  ==============  ==============
+
+Power is ``make power-det_tile`` (``build/power/slack_base`` and
+``build/power/slack_s1``; breakdowns in ``power/breakdown-1.6-base.rst`` and
+``power/breakdown-1.6-slack.rst``). Sign-off timing is ``signoff run
+signoff/det_tile.toml --only slack,clocks,electrical`` (``build/so/slack_off_tile``
+and ``build/so/slack_s1_tile``), flat timing and the balance check are
+``make flat-timing flat-timing-eco balance-check balance-check-eco``, and
+the gate is ``make gate-vaasa_det``. The arrival is without a driver.
+
+The setting stays off (``set spend_slack_stages {}``). Both tries show
+that any change before the tree builds the tile's tree anew, and its
+insertion moved from −18 to +4 ps against the reference with the same
+stage cell. The root stage can take up a tree that is too early only down
+to its smallest cell, and on S1 the top's trim met the chan group's target
+at the cost of the block's insertion band. The next candidate is the
+setting after the tree alone (the clock-tree stage's repair and the global
+route's repair), where the tree and the clock stage stay as on the
+reference. It was not tried in this release.
+
+What failed or was not checked: S1 failed the balance check of both tops
+and the top's flow gate. S2 stopped at the clock stage, so it has no
+power, sign-off, top or flat timing figures. The tile's flow gate and the
+tops' sign-off runs were not run for either try.
