@@ -25,15 +25,18 @@ set clock_port [$block findBTerm core_clk]
 lassign [$clock_port getFirstPinLocation] found pin_x pin_y
 set stage_location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
 # The new cell and net take plain names, since the insertion numbers them.
+# The net's name differs from the cell's: Verilog keeps nets and instances
+# of a module in one namespace, and sign-off's netlist reader rejects a
+# netlist that gives both one name.
 set index 0
 foreach cell $clock_stage_cells {
   set loads [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"]
   insert_buffer -buffer_cell $cell -load_pins $loads -location $stage_location \
-    -buffer_name clock_stage_$index -net_name clock_stage_$index
+    -buffer_name clock_stage_$index -net_name clock_stage_${index}_out
   set stage [[lindex [[$clock_port getNet] getITerms] 0] getInst]
   set stage_net [[$stage findITerm Y] getNet]
   $stage rename clock_stage_$index
-  $stage_net rename clock_stage_$index
+  $stage_net rename clock_stage_${index}_out
   incr index
 }
 set_dont_touch [get_cells clock_stage_*]
