@@ -241,3 +241,175 @@ stage, which brought it to +16.9 ps.
 What was not checked: the placement weights and slack-for-power runs have
 no sign-off timing; candidates A to H had power, route timing and flat
 timing only, and D and J alone had sign-off's slack and clocks checks.
+
+Release 1.6: the trees again
+----------------------------
+
+The smaller trees that release 1.5 dropped only on flat timing (A, B, E and
+G) were built again, each with its root delay stage, on the top that
+release 1.6 builds to the tile's insertion budget. Each is a change of the
+tile's settings alone (section "Clock tree"), built from the same placement
+as D (``placed.def`` MD5 30e4234f… in every run), routed, recovered,
+staged and finished by the flow, and judged by ``make power-det_tile``
+(``build/power/NAME``), sign-off's ``slack``, ``clocks`` and
+``electrical`` checks on a copy of the layout (``build/so/NAME_tile``),
+``make arrival-det_tile`` without and with the driver, and then the top
+and the ECO rebuilt on the candidate's views, with flat timing and the
+balance check of both. D was measured the same way in the current flow.
+The figures are kept in ``power/trees-1.6/NAME/``: ``arrival.txt`` (the six
+lines of ``make arrival-det_tile``, for all five trees with their stages),
+``clock_stage.rpt``, ``natural.txt``, ``breakdown.rst``, ``recover.txt``,
+the flat timing summaries (``flat_top``, ``flat_eco``) and the balance
+summaries (``balance_top``, ``balance_eco``); the layouts and logs are in
+``/var/cache/vaasa-trees/cand/NAME``.
+
+The natural insertion is the staged mean less the mean arrival at the
+tree root's input (``power/trees-1.6/natural.tcl``), that is the tree
+without its stage; on D it reads 202.2/147.5/116.2 ps against
+200.0/146.8/116.4 measured without a stage in 511c9c1, so it is good to
+about 2 ps.
+
+A fault found first. The root stage's cell and its output net were both
+named ``clock_stage_0``. Verilog keeps a module's nets and instances in
+one namespace, and sign-off's power check stopped in its netlist reader
+(``Cannot add cell \clock_stage_0 because a signal with the same name was
+already created``), so no tile of the current flow had a power figure.
+``flow/scripts/cts.tcl`` now names the net ``clock_stage_N_out``; D's
+rebuilt DEF equals the old one but for that name, and its views are equal.
+The top's netlist has the same fault on ten names of its clock trunk
+(``clock_arm_east``, ``clock_arm_west``, ``clock_column_0`` to ``3``,
+``clock_match_1`` and ``2``, ``clock_tile_u_tile_N``); that is not fixed
+here, and no sign-off check of the top was run.
+
+=========  =======  ==========  ============  =======  ==========  =====  ======  ======  =================  =================  =========  ==========  ==========  ======  ==========  =======
+candidate  root     other       stage cells   buffers  skew (ps)   clock  tile    route   natural            staged             sign-off   flat top    flat ECO    offset  balance     result
+                    cells       (sized, then           tree,       (mW)   (mW)    (ps)    SS/TT/FF (ps)      SS/TT/FF (ps)      setup,     setup,      setup,      SS/FF   check,
+                                at the pin)            sign-off                                                                 hold (ps)  hold (ps)   hold (ps)   (ps)    top, ECO
+=========  =======  ==========  ============  =======  ==========  =====  ======  ======  =================  =================  =========  ==========  ==========  ======  ==========  =======
+D          BUFx10   x4, x5, x8  x8 SL         407      17.3, 20.2  2.168  14.114  +24.2,  202.2/147.5/116.2  224.5/165.2/131.4  +12.8,     +6.5, +4.7  +5.8, +4.4  +9.3,   pass, pass  kept
+                                                                                  +8.0                                          +7.8                               +6.9
+B          BUFx8    x4, x5, x8  x10 SL, then  394      32.0, 31.8  1.962  13.758  +22.9,  191.4/138.5/108.7  228.7/167.7/133.4  +12.1,     −1.3, +3.3  −1.3, +3.3  +13.6,  fail 3,     dropped
+                                x8 SL                                             +7.9                                          +8.2                               +9.9    fail 3
+G          BUFx10   x4, x8      x4 L          406      16.2, 20.8  2.251  13.958  +18.6,  193.9/139.5/109.2  225.5/163.1/128.0  +13.6,     −7.5, +5.4  −7.5, +5.4  −1.1,   fail 2,     dropped
+                                                                                  +6.7                                          +6.5                               +0.4    fail 2
+E          BUFx10   as D, slew  x10 L         342      19.5, 20.6  1.962  13.976  +21.9,  202.5/147.0/115.4  225.9/165.0/130.4  +10.6,     −7.0, +6.1  −6.9, +4.9  +9.2,   fail 3,     dropped
+                    aim 75 ps                                                     +6.7                                          +6.7                               +2.6    fail 3
+A          BUFx12f  x4, x5, x8  x10 L         405      17.0, 21.3  2.162  14.131  +26.2,  199.7/146.2/115.4  225.5/166.3/132.5  +14.4,     −8.0, +4.9  −8.0, +4.9  +9.5,   pass, pass  dropped
+                                                                                  +8.9                                          +8.9                               +5.4
+=========  =======  ==========  ============  =======  ==========  =====  ======  ======  =================  =================  =========  ==========  ==========  ======  ==========  =======
+
+Buffers and clock are the breakdown's clock-tree row; skew is the tree
+builder's estimate after the tree and sign-off's ``clock_skew``; route is
+the flow's worst setup and hold after routing; the stage cells are the
+sized cell that drives the root, then any cell at the pin; staged is
+``make arrival-det_tile`` without the driver (budget 225/165/131 ps,
+tolerance 5 ps; the figures with the driver are in each ``arrival.txt``);
+sign-off is the tile's worst setup and hold over both modes and three
+corners; flat timing is setup at func SS and hold at func FF (shift met in
+every run); the offset is flat timing's tile-to-top offset; flat timing,
+offset and balance are on the top and ECO rebuilt on the candidate's
+views. Tile sign-off's ``slack``, ``clocks`` and ``electrical`` passed for
+every candidate. Port skew at func SS (limit 35.45 ps): D 12.0, B 19.2,
+G 12.0, E 13.1, A 12.4 ps; clock slew at TT (limit 60 ps): D 38.4, B 39.4,
+G 38.9, E 51.7, A 39.2 ps. G and E were built with a change to the
+recovery stage and B with a wider tolerance in it, none of them committed
+(below).
+
+The top is rebuilt from synthesis whenever the tile's slow Liberty
+changes, so each candidate also had flat timing and the balance check on
+D's top and ECO left as they were (``flat_Dtop``, ``flat_Deco``,
+``balance_Dtop``), the tile alone swapped in:
+
+=========  =============  =============  =========================================
+candidate  flat, D's top  flat, D's ECO  balance check, D's top
+=========  =============  =============  =========================================
+B          +6.5, +4.7     +5.8, +4.4     fail: bank −15.1 ps at SS, −10.3 ps at FF
+G          +6.5, +4.7     +5.8, +4.4     pass
+E          +6.5, +4.7     +5.8, +4.4     pass
+A          +6.5, +4.7     +5.8, +4.4     pass
+=========  =============  =============  =========================================
+
+The worst paths there are the top's own port paths, the same as with D's
+tile, so these runs show only that no path into or out of a tile is worse.
+
+What decided each:
+
+- B. Its natural insertion lies lowest (191.4/138.5/108.7 ps), and one
+  stage cell of any size and flavour reached at most 124.8 ps at FF, 6.2 ps
+  under the budget (``B/try1_one_cell_clock_stage.rpt``), so a second cell
+  went in at the pin. With two BUFx4 the recovery stage did not converge:
+  a scan hold end fell 0.23 ps under the 10 ps margin in all five
+  attempts, past the wire tolerance of 0.2 ps, with no changed cell on its
+  path to blame; with BUFx4 and BUFx8 the same, by 0.31 ps (``try2``,
+  ``try3``). With the tolerance at 0.35 ps two BUFx4 recovered but
+  overshot (233.2 ps at SS with the fastest driving cell, ``try4``);
+  BUFx8 SL at the pin landed at 228.7/167.7/133.4 ps, and that is B in the
+  table. It was built with the tolerance at 0.35 ps; its recovery removed
+  buffers only and passed on its second attempt, and whether it passes at
+  0.2 ps was not checked. B's tile is the best: 13.758 mW, 0.356 mW under
+  D, clock row 0.206 mW under, sign-off setup +12.1 and hold +8.2 ps. Its
+  skew of 31.8 ps does not break the tile's own sign-off: port skew 19.2
+  ps against 35.45, and timing met. It fails on the tops: the top rebuilt
+  on it misses flat setup by 1.3 ps (``obs_data[60]`` to
+  ``u_parser.in_data_q[60]``, eight hold buffers at the port against seven
+  for D) and the balance check on three figures (chan −17.6 ps at SS, chan
+  and feeder −11.0 ps at FF). On D's top the balance check fails too: B's
+  tiles clock 4.2 ps later than D's at SS and 2.0 ps at FF, inside the
+  tile's tolerance, and D's top leaves its bank group only 4.1 and 1.7 ps
+  inside the target. Dropped.
+- G. The recovery stage of the committed flow did not converge: five
+  hold ends fell 0.21 to 0.37 ps under the margin with no cell to blame
+  (``G/try1_recover.txt``), and with the tolerance at 0.4 ps one still
+  fell 0.44 ps (``try2``). G was then built with an experiment in the
+  recovery stage (``recover_fallback_experiment.diff``: where no cell can
+  be blamed, the next attempt drops the sizing and keeps the buffer
+  removal, which is what D's own recovery comes to). One BUFx4 stage
+  brought it to 225.5/163.1/128.0 ps. Its tile reads 13.958 mW, 0.156 mW
+  under D, but its clock row is 0.083 mW over D's: the saving is in the
+  405 buffers that recovery removed (D: 229). The top rebuilt on it put the
+  block's insertion at 464.3 and 353.2 ps at SS and TT, over the budget,
+  and missed flat setup by 7.5 ps (``obs_data[43]``, eight hold buffers,
+  119 ps total). Dropped: its tree is larger than D's, it builds only with
+  a change to the recovery stage, and the top rebuilt on it fails.
+- E. The recovery stage of the committed flow did not converge (one scan
+  hold end from 9.71 to 9.50 ps, ``E/try1_recover.txt``); with the
+  experiment it dropped the sizing on its fifth attempt and built. Its tile
+  reads 13.976 mW, 0.138 mW under D (clock row 0.206 mW under), with the
+  slowest clock slew (51.7 ps at TT) and the least setup (+10.6 ps). The
+  top rebuilt on it put the block's insertion at 464.6/358.1/298.2 ps, 12
+  to 13 ps over the budget at each corner, though E's tile insertion lies
+  within 1.5 ps of D's, and flat setup failed by 7.0 ps (``obs_data[0]``,
+  nine hold buffers, 226 ps total). Dropped: it builds only with a change
+  to the recovery stage, and the top rebuilt on it fails.
+- A. Its natural insertion is 199.7/146.2/115.4 ps by this measure, not
+  the latest of the trees (D's and E's are 202 ps at SS), and one BUFx10
+  stage brought it to 225.5/166.3/132.5 ps. Recovery converged. Its tile
+  reads 14.131 mW, 0.017 mW over D, so it saves nothing, and the top
+  rebuilt on it missed flat setup by 8.0 ps (``obs_data[41]``, nine hold
+  buffers), though its balance check passed. Dropped.
+
+D stays, and the settings keep it; only their comment changed. Every
+failure on the tops was in the top's own ``obs_data`` input paths or its
+tree's insertion, which the top's rebuild changes from run to run:
+synthesis, placement, the tree and the hold repair run again on any change
+to the tile's slow Liberty, and put seven to nine hold buffers, about 15
+ps each, in those paths. The tile's insertion no longer moves the balance
+much (every candidate landed within 4.2 ps of D), but the rebuilt top
+itself varies by more than D's flat setup of 6.5 ps, and it put the
+block's insertion up to 12.6 ps over its budget. With D's top unchanged, G, E and A passed flat
+timing and the balance check, and B missed the balance check by 0.1 and
+0.3 ps. Two things stand between the smaller trees and the tile's power:
+
+- the recovery stage cannot converge when rerouting moves an end by more
+  than 0.2 ps with no changed cell on its path, as it did for B, G and E;
+  the experiment above lets it fall back to buffer removal alone;
+- the top is rebuilt from synthesis on every tile, and its own port paths
+  and insertion vary by more than their margins; a top kept as it is while
+  the tile stays within its budget, or a rebuild that no longer depends on
+  the tile's Liberty, would judge a tree by the tile alone.
+
+What was not checked: B with the committed tolerance of 0.2 ps; G and E
+in the committed flow (they do not build); sign-off of either top, whose
+netlist has the naming fault above; whole sign-off of any candidate tile
+(only ``power``, ``slack``, ``clocks`` and ``electrical``); the balance
+check of the ECO on D's top for the candidates (the top's was run).

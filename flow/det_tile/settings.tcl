@@ -77,7 +77,14 @@ set clock_routing_layers M3-M5
 # much, and BUFx10 roots the tree and each gate's branch: 407 buffers for
 # 2.17 mW on the workload, against 518 for 2.68 mW with BUFx12f and BUFx6f.
 # A BUFx8 root drew 1.96 mW but left 32 ps of skew in the tile, and flat
-# timing of the top then missed setup by 5.7 ps (runs/power.rst).
+# timing of the top then missed setup by 5.7 ps. Release 1.6 tried it again
+# with two root stage cells on the balanced top: the tile read 13.76 mW
+# against D's 14.11 with its slack, clock and electrical checks met, but the
+# top rebuilt on it missed flat setup by 1.3 ps and the balance check by
+# 2.6 ps, and on D's top the balance check failed too. A BUFx12f root saved
+# nothing, and the slew aim of 75 ps and a tree of x4 and x8 alone each
+# left the recovery stage unable to converge (runs/power.rst, "Release 1.6:
+# the trees again").
 set clock_root_buffer BUFx10_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_max_skew 25
