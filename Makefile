@@ -70,7 +70,8 @@ $(TILE)/workload_ports.vcd: $(call stamps,$(BENCH_SOURCES) sim/tile_port_recorde
 	@grep -q '^BENCH PASS' $(TILE)/workload_ports.log || { rm -f $@; echo "workload run failed, see $(TILE)/workload_ports.log"; exit 1; }
 
 $(TILE)/global_place.odb: LEVEL_DIR := $(TILE)
-$(TILE)/global_place.odb: $(call stamps,$(TILE)/scan.odb $(TILE_FLOW) flow/scripts/global_place.tcl)
+$(TILE)/global_place.odb: $(call stamps,$(TILE)/scan.odb $(TILE)/workload_ports.vcd $(TILE_FLOW) \
+		flow/scripts/global_place.tcl)
 	$(call timed,global_place,$(TILE_PNR) flow/scripts/global_place.tcl)
 
 $(TILE)/stitched.odb: LEVEL_DIR := $(TILE)
