@@ -48,4 +48,12 @@ puts "global_place: $weighted of [expr {[llength $rates] / 2}] nets weighted abo
 # of what detailed routing fills, and the routed wire by 2.4%.
 global_placement -timing_driven -routability_driven -density $place_density
 
+# The weights go back to 1 before the database is saved, because repair in
+# the later stages reads net weights too. Left in place, they gave the
+# placement stage 33 more cells on the same input, and the routed tile then
+# failed the recovery stage's hold check.
+foreach net [$block getNets] {
+  $net setWeight 1
+}
+
 save_stage global_place
