@@ -95,6 +95,10 @@ f1a54b3  vaasa_det_eco  release 1.5 run: OPEN    +16.9     0       +6.1 ps   0  
                         (levels)
 f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a       n/a    n/a           ``release.rst``
                         both tops
+6058634  det_tile       routed, weights kept;    +24.6     0       +8.2 ps   1         0      5,505 µm²     ``wire.rst``
+                        recovery stopped
+86d66b4  det_tile       sign-off slack, clocks,  +17.2     0       +7.0 ps   1         0      5,480 µm²     ``wire.rst``
+                        electrical: 13.917 mW
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -5,9 +5,10 @@ The plan keeps the nets with the highest toggle rate short by placement and
 judges this by sign-off's switching figure (the architecture, section
 "Release 1.5: tile power recovery"). We measured first where the switching
 power sits, then tried the router's power-aware placement and placement
-weights taken from the workload's activity. None of the placement changes
-has landed yet: the best one was measured at sign-off, but its committed
-form did not finish global placement (see the last section).
+weights taken from the workload's activity. The activity weights were
+measured at sign-off in release 1.5, but their first form in the flow did
+not finish the global placement stage. They are in the flow from release
+1.6 on, and the last section gives the cause of that stall and the fix.
 
 Every run below starts from commit eb6427f (release 1.4's tile, rebuilt with
 ``make final-det_tile``), with the placement scripts edited in the work tree
@@ -140,3 +141,153 @@ What failed or went unchecked
   with the power test, were not tried.
 - Even the best result leaves the tile at 14.242 mW, so the 13.27 mW goal
   needs the clock-tree and sizing levers too.
+
+Release 1.6: activity weights in the flow
+-----------------------------------------
+
+The tile's global placement stage now weights every net by its toggle rate
+on the workload (``flow/scripts/global_place.tcl``, settings under
+"Activity weights for global placement" in ``flow/det_tile/settings.tcl``).
+The stage simulates the synthesized netlist from
+``build/det_tile/workload_ports.vcd``, which is now one of its inputs, and
+gives each net 1 plus 16 times its driver's toggles per clock cycle,
+rounded, at most 8. On the tile, 18,843 of 34,515 nets get a weight above
+1. The weights are set back to 1 when global placement has finished. The
+stage takes about a minute, of which the simulation takes 29 to 38 s, not
+under a second as the release 1.5 notes above assumed.
+
+**Cause of the stall.** We first wrote the weighting as one loop that reads
+each net's activity and sets its weight. A clean build from synthesis (its
+netlist has the same MD5 as release 1.5's, ``addeacbd``) ran the stage for
+12 minutes until we stopped it, and the same loop in a scratch run kept
+about two cores busy. Its log ends with the
+activity report and holds no line of the placer, so global placement had
+not started (the line is kept in ``tools/logs.rst``). The router keeps the
+simulated activities only until the netlist changes, and a new net weight
+counts as a change. The next activity read then derives them all again:
+
+=============================================  ===========
+activity read                                  time
+=============================================  ===========
+first read after the simulation                0.1 ms
+first read after one weight change             196 ms
+the reads after that one                       0.1 ms
+first read after 1,000 weight changes          176 ms
+=============================================  ===========
+
+The values read are the same each time, and a weight change by itself takes
+about a microsecond. The one-loop form took 276 ms a net over the first 200
+nets, which makes 2.6 hours for the tile's 34,517 nets. The fix reads every
+rate first and sets the weights in a second loop, and both loops together
+now take under a second.
+
+**The placer with weights.** Global placement itself converges with the
+weights, in fewer iterations than without them. Both runs below start from
+the same scan database:
+
+============================================  ===================  ===================
+global placement                              release 1.5          with weights
+============================================  ===================  ===================
+iterations to the overflow target             360                  345
+final overflow                                0.0997               0.0986
+wire length, unweighted HPWL                  123,007 µm           132,014 µm
+timing-driven reweighting at iteration        180                  175, 235, 262, 320
+routability, top 1% against the target        1.054, 1.019, 1.015  1.292, 1.091, 1.078
+wall time                                     10.1 s               21.0 s
+============================================  ===================  ===================
+
+The weights pull the busy nets together, so routability's first look finds
+the busiest 1% of the die 29% over its target, where it found 5% without
+them.
+It inflates the cells, the overflow climbs back from 0.19 to 0.32, and the
+spreading starts again. Each climb takes the overflow back over the levels
+at which timing-driven placement reweights nets, so that happens four times
+instead of once. The timing weights come on top of ours. The weighted
+wire length in the placer's table is 2.9 times that of the run without
+weights at iteration 20, and it jumps by 13% at the first reweighting.
+After placement every net still holds a weight from 1 to 8, so the timing
+weights are not stored on the nets. After every restart the overflow
+falls steadily again, and neither mode stalls.
+
+**Weights after global placement.** In the first committed form (6058634)
+the weights stayed on the nets, and the router's repair in the later stages
+reads them. The placement stage on the same stitched database ended with
+34,017 instances and +39.3 ps with the weights, and with 33,984 and +41.3 ps
+with every weight at 1. That build routed with +24.6 ps of setup and
++8.2 ps of hold, and then stopped in the recovery stage after five
+identical attempts::
+
+    recover: attempt 5 resized 0, removed 419, rerouted 414 nets, 0 setup and 1 hold ends broken, 0 limit violations
+    recover:   u_accumulators.ring_re[353]$_DFF_P_/SI hold 9.62 -> 9.38
+
+The stage excluded no further cell, because no cell that it changed lies
+on that scan path. The end moved by 0.24 ps, more than the 0.2 ps that the
+stage allows for changes through rerouted wires nearby. We measured that layout
+anyway, taking its routed database as the recovered one in a copy of the
+build. Since the weights are meant for global placement, the stage now sets
+them back to 1 before it saves the database (86d66b4). The clean build then
+passes every stage, and recovery removed 615 buffers at its second attempt.
+
+**Results.** Release 1.5 is the release run of f1a54b3. The other two
+columns are clean builds of this branch, with power from ``make
+power-det_tile`` and timing from ``signoff run signoff/det_tile.toml -D
+layout=build/det_tile --only slack,clocks,electrical``, both passing:
+
+=====================================  ===============  ===============  ===============
+figure                                 release 1.5      weights kept,    weights in
+                                                        no recovery      global placement
+=====================================  ===============  ===============  ===============
+power on the workload                  14.142 mW        14.122 mW        13.917 mW
+internal, switching                    8.435, 5.627     8.560, 5.477     8.383, 5.449
+clock (sign-off's split)               2.304 mW         2.388 mW         2.255 mW
+clock-tree buffers                     407, 2.167 mW    471, 2.259 mW    509, 2.119 mW
+repair buffers                         1,160, 0.906 mW  1,463, 0.800 mW  1,219, 0.722 mW
+logic rebuilt by repair                2,084, 0.497 mW  1,548, 0.414 mW  1,459, 0.385 mW
+hold buffers                           2,010, 0.297 mW  1,970, 0.320 mW  1,872, 0.304 mW
+port buffers                           312, 0.117 mW    312, 0.072 mW    312, 0.080 mW
+lanes 2 and 3                          2.968 mW         3.156 mW         3.174 mW
+placed cells                           35,333           35,270           34,891
+sign-off setup (SS), hold (FF)         +12.1, +7.4 ps   +29.0, +7.5 ps   +17.2, +7.0 ps
+clock skew, port skew (SS)             19.7, 11.3 ps    18.2, 11.4 ps    27.0, 14.3 ps
+mean clock arrival SS / TT / FF,       213.3 / 155.5 /  222.1 / 161.4 /  226.6 / 165.2 /
+sign-off                               122.3 ps         126.7 ps         130.0 ps
+``make arrival-det_tile``              214.6 / 156.3 /  223.7 / 162.4 /  229.0 / 166.6 /
+                                       122.8 ps         127.3 ps         130.9 ps
+routed wire                            158,371 µm       176,119 µm       174,999 µm
+global route, tightest area            98%              112%             114%
+die area over the route capacity       0.0%             0.9%             1.0%
+global route overflow left             none             1 track          1 track
+SLVT share after placement             12.44%           15.68%           15.60%
+=====================================  ===============  ===============  ===============
+
+The weights save 0.225 mW against release 1.5. Switching falls by
+0.178 mW, most of it in the repair buffers (0.146 mW) and in the logic that
+repair rebuilds (0.047 mW). The clock-tree buffers draw 0.048 mW less
+although there are 102 more of them. Lanes 2 and 3 give back 0.205 mW, with
+130 more cells each, and the routed wire grows by 10.5%. The global route
+is tighter but leaves one track of overflow on one gcell edge, and detailed
+routing ends with no violation and no wiring fault. On release 1.4's
+tree the same weights had saved 0.51 mW, half of it in the clock tree. On
+tree D the clock tree gives only a tenth of that.
+
+Run folders (under ``build/``, the cache of this branch): the layouts
+``runs/w16_reset`` and ``runs/w16_persist``, power ``power/wire_reset`` and
+``power/wire``, sign-off timing ``so/wire_reset`` and ``so/wire``. Rerunning
+the stage from the committed script gave the same global placement
+database and the same final DEF (MD5 ``9ca2b96e``). Equivalence of the
+final netlist with the RTL, the floorplan check, the flow gate and the
+early sign-off run pass on it.
+
+**What failed or went unchecked.**
+
+- The goal of 13.27 mW is still missed, by 0.647 mW.
+- The tile's mean clock arrival rose by 13.3 ps at SS and 7.7 ps at FF
+  (sign-off). In release 1.5 offsets of this size between the tile and the
+  top broke flat hold at FF (``power.rst``, trees A, C and G). The top was
+  not rebuilt on these views, and flat timing of both tops was not run, so
+  the lever is not yet proven at the top.
+- The recovery stage stops whenever an end under its margin moves by more
+  than 0.2 ps through rerouted neighbours alone, as it did on the layout
+  with the weights kept. Setting the weights back avoided that layout, not
+  the cause, which lies in the recovery stage.
+- No whole sign-off, IR drop, DRC or LVS was run on the new tile.
