@@ -223,8 +223,8 @@ identical attempts::
 The stage excluded no further cell, because no cell that it changed lies
 on that scan path. The end moved by 0.24 ps, more than the 0.2 ps that the
 stage allows for changes through rerouted wires nearby. We measured that layout
-anyway, taking its routed database as the recovered one in a copy of the
-build. Since the weights are meant for global placement, the stage now sets
+anyway, taking its routed database as the recovered one
+(``runs/w16_persist``). Since the weights are meant for global placement, the stage now sets
 them back to 1 before it saves the database (86d66b4). The clean build then
 passes every stage, and recovery removed 615 buffers at its second attempt.
 
@@ -251,7 +251,7 @@ sign-off setup (SS), hold (FF)         +12.1, +7.4 ps   +29.0, +7.5 ps   +17.2, 
 clock skew, port skew (SS)             19.7, 11.3 ps    18.2, 11.4 ps    27.0, 14.3 ps
 mean clock arrival SS / TT / FF,       213.3 / 155.5 /  222.1 / 161.4 /  226.6 / 165.2 /
 sign-off                               122.3 ps         126.7 ps         130.0 ps
-``make arrival-det_tile``              214.6 / 156.3 /  223.7 / 162.4 /  229.0 / 166.6 /
+same, ``make arrival-det_tile``        214.6 / 156.3 /  223.7 / 162.4 /  229.0 / 166.6 /
                                        122.8 ps         127.3 ps         130.9 ps
 routed wire                            158,371 µm       176,119 µm       174,999 µm
 global route, tightest area            98%              112%             114%
@@ -264,11 +264,11 @@ The weights save 0.225 mW against release 1.5. Switching falls by
 0.178 mW, most of it in the repair buffers (0.146 mW) and in the logic that
 repair rebuilds (0.047 mW). The clock-tree buffers draw 0.048 mW less
 although there are 102 more of them. Lanes 2 and 3 give back 0.205 mW, with
-130 more cells each, and the routed wire grows by 10.5%. The global route
+about 130 more cells each, and the routed wire grows by 10.5%. The global route
 is tighter but leaves one track of overflow on one gcell edge, and detailed
 routing ends with no violation and no wiring fault. On release 1.4's
 tree the same weights had saved 0.51 mW, half of it in the clock tree. On
-tree D the clock tree gives only a tenth of that.
+tree D the clock tree gives only a fifth of that.
 
 Run folders (under ``build/``, the cache of this branch): the layouts
 ``runs/w16_reset`` and ``runs/w16_persist``, power ``power/wire_reset`` and
