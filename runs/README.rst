@@ -99,6 +99,8 @@ f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a
                         recovery stopped
 86d66b4  det_tile       sign-off slack, clocks,  +17.2     0       +7.0 ps   1         0      5,480 µm²     ``wire.rst``
                         electrical: 13.917 mW
+86d66b4  both           flat timing, top         +10.6     0       −7.5 ps   n/a       n/a    n/a           ``wire.rst``
+                        rebuilt on the tile
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

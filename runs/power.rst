@@ -180,9 +180,10 @@ carried into the flow: global placement with them stopped making progress
 in a clean build, three times, after 7 to 15 minutes, and the cause was
 not found. The lever is therefore not in release 1.5, and it has no flat
 timing or sign-off timing on record. In release 1.6 the weights are in the
-flow. The stall lay in the loop that set them, not in the placer, and the
-tile reads 13.917 mW with its sign-off timing met (``wire.rst``, last
-section).
+flow. The stall lay in the loop that set them, not in the placer. The
+tile reads 13.917 mW with its sign-off timing met, but the top rebuilt on
+it balances its tree 39 ps later than the tiles at SS and flat hold fails
+by 7.5 ps (``wire.rst``, last section).
 
 Slack given to power in every repair
 ------------------------------------

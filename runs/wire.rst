@@ -281,11 +281,17 @@ early sign-off run pass on it.
 **What failed or went unchecked.**
 
 - The goal of 13.27 mW is still missed, by 0.647 mW.
-- The tile's mean clock arrival rose by 13.3 ps at SS and 7.7 ps at FF
-  (sign-off). In release 1.5 offsets of this size between the tile and the
-  top broke flat hold at FF (``power.rst``, trees A, C and G). The top was
-  not rebuilt on these views, and flat timing of both tops was not run, so
-  the lever is not yet proven at the top.
+- Flat timing fails. The tile's mean clock arrival rose by 13.3 ps at SS
+  and 7.7 ps at FF (sign-off), and the top, rebuilt on the new views with
+  its scripts unchanged (``make gds-vaasa_det``, then ``make
+  flat-timing`` into ``build/flat_timing``), balanced its tree anew and put its own registers 39.2 ps
+  after the tiles' at SS and 18.8 ps at FF (release 1.5: 3.7 and 6.9 ps).
+  Flat hold then misses by 6.2 ps at SS and 7.5 ps at FF, at the top's
+  input port registers (``obs_data[27]`` into ``u_parser.in_data_q[27]``
+  at FF), and the top's own flow timing falls to +0.2 ps of setup and
+  +3.5 ps of hold. This is the offset that dropped trees A, C and G in
+  release 1.5 (``power.rst``), so the lever can stay only once the top's
+  tree is built to a fixed tile insertion. The ECO top was not rebuilt.
 - The recovery stage stops whenever an end under its margin moves by more
   than 0.2 ps through rerouted neighbours alone, as it did on the layout
   with the weights kept. Setting the weights back avoided that layout, not
