@@ -66,6 +66,8 @@ set scan_exclude {}
 # routing capacity, against 0.1% unguided.
 set place_density 0.70
 set placed_utilization_window {0.50 0.62}
+set routing_layers M2-M5
+set clock_routing_layers M3-M5
 
 # Activity weights for global placement
 # Each net's weight is 1 plus the gain times its toggles per clock cycle on
@@ -76,8 +78,6 @@ set activity_vcd $build_dir/workload_ports.vcd
 set activity_clock core_clk
 set activity_gain 16
 set activity_weight_max 8
-set routing_layers M2-M5
-set clock_routing_layers M3-M5
 
 # Clock tree
 # The skew bound keeps the port registers near the mean arrival, within the
