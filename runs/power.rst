@@ -183,7 +183,9 @@ timing or sign-off timing on record. In release 1.6 the weights are in the
 flow. The stall lay in the loop that set them, not in the placer. The
 tile reads 13.917 mW with its sign-off timing met, but the top rebuilt on
 it balances its tree 39 ps later than the tiles at SS and flat hold fails
-by 7.5 ps (``wire.rst``, last section).
+by 7.5 ps. A control with the workload's activities and no weights read
+less before recovery than the weighted tile, so the weights' own saving
+on tree D is not shown (``wire.rst``, last section).
 
 Slack given to power in every repair
 ------------------------------------

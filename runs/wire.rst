@@ -260,7 +260,7 @@ global route overflow left             none             1 track          1 track
 SLVT share after placement             12.44%           15.68%           15.60%
 =====================================  ===============  ===============  ===============
 
-The weights save 0.225 mW against release 1.5. Switching falls by
+The flow with the weights reads 0.225 mW below release 1.5. Switching falls by
 0.178 mW, most of it in the repair buffers (0.146 mW) and in the logic that
 repair rebuilds (0.047 mW). The clock-tree buffers draw 0.048 mW less
 although there are 102 more of them. Lanes 2 and 3 give back 0.205 mW, with
@@ -270,9 +270,37 @@ routing ends with no violation and no wiring fault. On release 1.4's
 tree the same weights had saved 0.51 mW, half of it in the clock tree. On
 tree D the clock tree gives only a fifth of that.
 
+**The weights' own share.** The simulation alone changes global
+placement: with the activities in the timer and every weight left at 1,
+the placer needs 355 iterations and ends at 122,146 µm of HPWL, while
+setting every weight to 1 without the simulation gives release 1.5's
+placement exactly (same DEF). So we also built a control with the
+activities and no weights. It stopped in the recovery stage as the
+kept-weights layout did, on the scan input of ``u_accumulators.ring_im[214]``
+(hold 9.64 to 9.40 ps). The four layouts below are therefore compared
+before recovery, each routed database finished as it stands:
+
+=============================================  ==========  ===========
+routed tile before recovery, tree D            power       against 1.5
+=============================================  ==========  ===========
+release 1.5                                    14.190 mW
+weights set back after global placement        14.063 mW   −0.127 mW
+weights kept through the flow                  14.122 mW   −0.068 mW
+activities simulated, no weights               13.961 mW   −0.229 mW
+=============================================  ==========  ===========
+
+Release 1.5's routed tile reads exactly what tree D read in release 1.5.
+The control without weights is the lowest, and recovery took 0.146 mW off
+the weighted tile against 0.048 mW off release 1.5's. Every difference
+here lies within the 0.3 mW by which the tile moves between layouts of
+similar trees (``power.rst``), so these single runs do not show that the
+weights themselves save power on tree D.
+
 Run folders (under ``build/``, the cache of this branch): the layouts
 ``runs/w16_reset`` and ``runs/w16_persist``, power ``power/wire_reset`` and
-``power/wire``, sign-off timing ``so/wire_reset`` and ``so/wire``. Rerunning
+``power/wire``, sign-off timing ``so/wire_reset`` and ``so/wire``. The
+runs before recovery are ``power/reset_norec``, ``power/r15_norec`` and
+``power/act_only``, with their layouts under ``scratch/``. Rerunning
 the stage from the committed script gave the same global placement
 database and the same final DEF (MD5 ``9ca2b96e``). Equivalence of the
 final netlist with the RTL, the floorplan check, the flow gate and the
@@ -280,7 +308,8 @@ early sign-off run pass on it.
 
 **What failed or went unchecked.**
 
-- The goal of 13.27 mW is still missed, by 0.647 mW.
+- The goal of 13.27 mW is still missed, by 0.647 mW, and the part of the
+  saving that is the weights' own is not shown (see above).
 - Flat timing fails. The tile's mean clock arrival rose by 13.3 ps at SS
   and 7.7 ps at FF (sign-off), and the top, rebuilt on the new views with
   its scripts unchanged (``make gds-vaasa_det``, then ``make
