@@ -222,11 +222,12 @@ identical attempts::
 
 The stage excluded no further cell, because no cell that it changed lies
 on that scan path. The end moved by 0.24 ps, more than the 0.2 ps that the
-stage allows for changes through rerouted wires nearby. We measured that layout
-anyway, taking its routed database as the recovered one
-(``runs/w16_persist``). Since the weights are meant for global placement, the stage now sets
-them back to 1 before it saves the database (86d66b4). The clean build then
-passes every stage, and recovery removed 615 buffers at its second attempt.
+stage allows for changes through rerouted wires nearby. We measured that
+layout anyway, taking its routed database as the recovered one
+(``runs/w16_persist``). Since the weights are meant for global placement,
+the stage now sets them back to 1 before it saves the database (86d66b4).
+The clean build then passes every stage, and recovery removed 615 buffers
+at its second attempt.
 
 **Results.** Release 1.5 is the release run of f1a54b3. The other two
 columns are clean builds of this branch, with power from ``make
@@ -260,15 +261,15 @@ global route overflow left             none             1 track          1 track
 SLVT share after placement             12.44%           15.68%           15.60%
 =====================================  ===============  ===============  ===============
 
-The flow with the weights reads 0.225 mW below release 1.5. Switching falls by
-0.178 mW, most of it in the repair buffers (0.146 mW) and in the logic that
-repair rebuilds (0.047 mW). The clock-tree buffers draw 0.048 mW less
-although there are 102 more of them. Lanes 2 and 3 give back 0.205 mW, with
-about 130 more cells each, and the routed wire grows by 10.5%. The global route
-is tighter but leaves one track of overflow on one gcell edge, and detailed
-routing ends with no violation and no wiring fault. On release 1.4's
-tree the same weights had saved 0.51 mW, half of it in the clock tree. On
-tree D the clock tree gives only a fifth of that.
+The flow with the weights reads 0.225 mW below release 1.5. Switching
+falls by 0.178 mW, most of it in the repair buffers (0.146 mW) and in the
+logic that repair rebuilds (0.047 mW). The clock-tree buffers draw
+0.048 mW less although there are 102 more of them. Lanes 2 and 3 give back
+0.205 mW, with about 130 more cells each, and the routed wire grows by
+10.5%. The global route is tighter but leaves one track of overflow on one
+gcell edge, and detailed routing ends with no violation and no wiring
+fault. On release 1.4's tree the same weights had saved 0.51 mW, half of it
+in the clock tree. On tree D the clock tree gives only a fifth of that.
 
 **The weights' own share.** The simulation alone changes global
 placement: with the activities in the timer and every weight left at 1,
@@ -276,8 +277,8 @@ the placer needs 355 iterations and ends at 122,146 µm of HPWL, while
 setting every weight to 1 without the simulation gives release 1.5's
 placement exactly (same DEF). So we also built a control with the
 activities and no weights. It stopped in the recovery stage as the
-kept-weights layout did, on the scan input of ``u_accumulators.ring_im[214]``
-(hold 9.64 to 9.40 ps). The four layouts below are therefore compared
+kept-weights layout did, on the scan input of
+``u_accumulators.ring_im[214]`` (hold 9.64 to 9.40 ps). The four layouts below are therefore compared
 before recovery, each routed database finished as it stands:
 
 =============================================  ==========  ===========
@@ -311,10 +312,11 @@ early sign-off run pass on it.
 - The goal of 13.27 mW is still missed, by 0.647 mW, and the part of the
   saving that is the weights' own is not shown (see above).
 - Flat timing fails. The tile's mean clock arrival rose by 13.3 ps at SS
-  and 7.7 ps at FF (sign-off), and the top, rebuilt on the new views with
-  its scripts unchanged (``make gds-vaasa_det``, then ``make
-  flat-timing`` into ``build/flat_timing``), balanced its tree anew and put its own registers 39.2 ps
-  after the tiles' at SS and 18.8 ps at FF (release 1.5: 3.7 and 6.9 ps).
+  and 7.7 ps at FF (sign-off). The top, rebuilt on the new views with its
+  scripts unchanged (``make gds-vaasa_det``, then ``make flat-timing``
+  into ``build/flat_timing``), balanced its tree anew and put its own
+  registers 39.2 ps after the tiles' at SS and 18.8 ps at FF (release 1.5:
+  3.7 and 6.9 ps).
   Flat hold then misses by 6.2 ps at SS and 7.5 ps at FF, at the top's
   input port registers (``obs_data[27]`` into ``u_parser.in_data_q[27]``
   at FF), and the top's own flow timing falls to +0.2 ps of setup and
@@ -322,7 +324,7 @@ early sign-off run pass on it.
   release 1.5 (``power.rst``), so the lever can stay only once the top's
   tree is built to a fixed tile insertion. The ECO top was not rebuilt.
 - The recovery stage stops whenever an end under its margin moves by more
-  than 0.2 ps through rerouted neighbours alone, as it did on the layout
-  with the weights kept. Setting the weights back avoided that layout, not
+  than 0.2 ps through rerouted neighbours alone, as it did on two of the
+  three layouts here (weights kept, and the control). Setting the weights back avoided that layout, not
   the cause, which lies in the recovery stage.
 - No whole sign-off, IR drop, DRC or LVS was run on the new tile.
