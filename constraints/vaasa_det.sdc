@@ -49,9 +49,10 @@ set_load 5 [all_outputs]
 # The integration notes publish that arrival at each corner with a tolerance,
 # and the block's own mean may lie anywhere in that band, so every budget
 # is widened by the tolerance: the max delays grow and the min delays fall.
+# The observation inputs, the tightest ports, carry 3 ps of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set insertion_tolerance 5
+set insertion_tolerance 3
 
 set obs_inputs [get_ports {obs_valid obs_data[*]}]
 set obs_outputs [get_ports obs_ready]

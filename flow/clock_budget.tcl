@@ -8,5 +8,5 @@ set tile_insertion_tolerance 5.0
 # Block: mean arrival at the top's own registers from core_clk, with the
 # constraints' driver on the pin, which the port budgets count from. The
 # constraints widen every port budget by the tolerance.
-set block_insertion_budget {slow 452.0 typical 346.0 fast 286.0}
-set block_insertion_tolerance 5.0
+set block_insertion_budget {slow 465.0 typical 355.0 fast 293.0}
+set block_insertion_tolerance 3.0

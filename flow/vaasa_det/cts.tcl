@@ -331,6 +331,7 @@ while {1} {
   }
 }
 $head setDoNotTouch 1
+
 detailed_placement
 
 # Port budgets now count from the tree's mean arrival, so the constraints

@@ -16,9 +16,9 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -to
 # Arrivals before routing miss the extracted ones by up to 17 ps, so the
 # last buffer of each branch is sized again on the extracted wires. Each
 # tile's buffer takes the size and flavour that bring its clock pin nearest
-# the tiles' mean, and the registers' head buffer the one that brings the
-# group furthest from the tiles' registers nearest, against the balance
-# target of each corner.
+# the block's insertion budget less the tile's, and the registers' head
+# buffer the one that brings the group furthest from the tiles' registers
+# nearest, against the balance target of each corner.
 source flow/vaasa_det/clock_groups.tcl
 source flow/clock_budget.tcl
 set block [ord::get_db_block]
@@ -58,11 +58,20 @@ proc trim_buffer {inst score} {
   expr {$best ne $original}
 }
 
-set trimmed {}
+set tile_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match clock_tile_* [$inst getName]]} continue
+  if {[string match clock_tile_* [$inst getName]]} {
+    lappend tile_buffers $inst
+  }
+}
+set targets {}
+foreach corner {slow fast} {
+  dict set targets $corner [expr {[dict get $block_insertion_budget $corner] - [dict get $tile_insertion_budget $corner]}]
+}
+
+set trimmed {}
+foreach inst $tile_buffers {
   set pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
-  set targets [dict create slow [pin_mean slow] fast [pin_mean fast]]
   set score [list apply {{pin targets} {
     set worst 0.0
     foreach corner {slow fast} {
@@ -74,8 +83,7 @@ foreach inst [$block getInsts] {
     lappend trimmed $inst
   }
 }
-# The head may also take its input from one stage further up, where the
-# chain came out a stage too long.
+
 set head [$block findInst clock_match_0]
 lassign [clock_groups] group_sinks group_of
 set score {apply {{} {
@@ -98,6 +106,31 @@ set score {apply {{} {
   }
   return $worst
 }}}
+# The head is tried at every size with the chain as it stands, one stage
+# shorter and one stage longer, and the best of these is kept.
+proc head_sizes {head score} {
+  global clock_trim_sizes vt_flavours
+  set name [$head getName]
+  set original [[$head getMaster] getName]
+  set best [list [eval $score] $original]
+  foreach size $clock_trim_sizes {
+    foreach flavour $vt_flavours {
+      replace_cell $name ${size}_ASAP7_75t_$flavour
+      set trial [eval $score]
+      if {$trial < [lindex $best 0]} {
+        set best [list $trial ${size}_ASAP7_75t_$flavour]
+      }
+    }
+  }
+  replace_cell $name $original
+  return $best
+}
+
+proc head_input_to {head net} {
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $net
+}
+
 set head_input [[$head findITerm A] getNet]
 set stage ""
 foreach iterm [$head_input getITerms] {
@@ -105,28 +138,54 @@ foreach iterm [$head_input getITerms] {
     set stage [$iterm getInst]
   }
 }
-set kept_score [eval $score]
+$head setDoNotTouch 0
+set choices [list [concat keep [head_sizes $head $score]]]
 if {$stage ne ""} {
-  set upstream [[$stage findITerm A] getNet]
-  $head setDoNotTouch 0
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $upstream
-  if {[eval $score] < $kept_score} {
-    puts $trim_report [format "trim: %s bypassed, worst group %.2f of its limit against %.2f" [$stage getName] \
-      [eval $score] $kept_score]
+  head_input_to $head [[$stage findITerm A] getNet]
+  lappend choices [concat bypass [head_sizes $head $score]]
+  head_input_to $head $head_input
+}
+set extra [odb::dbInst_create $block [[ord::get_db] findMaster $clock_match_buffer] clock_match_extra]
+$extra setLocation {*}[$head getLocation]
+$extra setPlacementStatus PLACED
+set extra_net [odb::dbNet_create $block clknet_clock_match_extra]
+$extra_net setSigType CLOCK
+[$extra findITerm A] connect $head_input
+[$extra findITerm Y] connect $extra_net
+head_input_to $head $extra_net
+lappend choices [concat add [head_sizes $head $score]]
+head_input_to $head $head_input
+foreach choice $choices {
+  puts $trim_report [format "trim: chain %s, head %s, worst group %.2f of its limit" \
+    [lindex $choice 0] [lindex $choice 2] [lindex $choice 1]]
+}
+set choice [lindex [lsort -real -index 1 $choices] 0]
+lassign $choice how head_score head_master
+switch $how {
+  keep {
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $extra_net
+  }
+  bypass {
+    odb::dbInst_destroy $extra
+    odb::dbNet_destroy $extra_net
+    head_input_to $head [[$stage findITerm A] getNet]
     $stage setDoNotTouch 0
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $head_input
-    lappend trimmed $head
-  } else {
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $head_input
   }
-  $head setDoNotTouch 1
+  add {
+    head_input_to $head $extra_net
+    $extra setDoNotTouch 1
+    lappend trimmed $extra
+  }
 }
-if {[trim_buffer $head $score] && [lsearch -exact $trimmed $head] < 0} {
+if {$how ne "keep" || $head_master ne [[$head getMaster] getName]} {
+  replace_cell [$head getName] $head_master
   lappend trimmed $head
 }
+$head setDoNotTouch 1
+puts $trim_report [format "trim clock_match_0: chain %s, %s, worst group %.2f of its limit" $how $head_master $head_score]
 
 # A new size needs a legal site and new wires on its two nets. Every other
 # cell is held where it is.

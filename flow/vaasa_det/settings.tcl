@@ -93,7 +93,7 @@ set clock_port_gap 2.0
 set clock_pin_gap 2.0
 set clock_match_step 25.0
 set clock_match_limit 12
-set clock_trim_sizes {BUFx4 BUFx5 BUFx8 BUFx10 BUFx12f}
+set clock_trim_sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx8 BUFx10 BUFx12f}
 set clock_balance_limit {slow 15.0 fast 10.0}
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
