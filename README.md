@@ -306,9 +306,10 @@ step.
 | `make equiv-vaasa_det_eco` | equivalence of the ECO's netlist with the patched RTL |
 | `make signoff` | the tile and the top rebuilt, the ECO, the sign-off command on all three, then the own scripts; one line a step, and failure at the end if any step failed |
 | `make handoff` | the integration views of the tile and the ECO's top in `build/handoff`, each read back |
-| `make flat-timing` | flat timing of the top with the eight routed tiles, func and shift at SS and FF, and the tile-to-top clock offset |
+| `make flat-timing` | flat timing of the top with the eight routed tiles, func and shift at SS and FF, with the port budgets counted from the top's own registers, and the tile-to-top clock offset |
+| `make balance-check` (`balance-check-eco`) | the tile's and the block's clock insertion and each register group's offset from the tiles at SS, TT and FF against the budgets in `flow/clock_budget.tcl`, and the check's own failing cases |
 | `make power-det_tile` | sign-off's power check alone on the routed tile (or on `POWER_LAYOUT`), and its power summed by unit (`scripts/power_breakdown`) |
-| `make arrival-det_tile` | the routed tile's mean clock arrival at SS, TT and FF |
+| `make arrival-det_tile` | the routed tile's mean clock arrival at SS, TT and FF, without and with a driver on its clock pin |
 | `make block-power` | the block's power as sign-off counts it and by the specification's method, from the release run's folders |
 | `make recover-det_tile` | the tile's power recovery stage after routing, with its list of changes in `build/det_tile/recover.rpt` |
 | `make hold-census` | the top's hold buffers counted by the pin their chain ends on |
@@ -317,6 +318,7 @@ step.
 | `make regfile` | the unit-level run of the register file at L = 2, 3 and 4 |
 | `make scan-capture` | the scan capture of the lane read ports on the routed tile |
 | `make slicer-sum` | the unit bench of one slicer's sum and slope count, and its required failure on a copy with sum_a[0] stuck at 1 |
+| `make residual-unit regfile-write sequencer-unit` | the unit benches of the tile's control mutants 91, 95 and 96, each with its required failure on a copy with its mutant |
 | `scripts/fanout_distance DEF PATTERN [UNIT]` | distance from matching flops to the gates they drive, in a placed DEF |
 | `make pins-vaasa_det` | every pin of the routed top against the integration notes, the check's own failing case, and the port registers' distance from their pins |
 | `scripts/port_distance DEF [--limit UM]` | distance from each port to the register behind it |
@@ -332,6 +334,8 @@ Results go to `build/`, which is never committed.
 ## Documents
 
 - [Specification](doc/spec.rst): arithmetic, schedule, storage and resets.
+- [Implementation plan](doc/plan.rst): what each release since 1.5 changes in
+  the implementation, and why.
 - [Interface](doc/interface.rst): ports, packets, tile pins and the outcome
   of requests that meet.
 - [Integration notes](doc/integration.rst): outline, pins, clock reference,
