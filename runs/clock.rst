@@ -140,7 +140,10 @@ FF       -2.9 (chan) to +9.7 (soft)       -8.3 (bank) to -3.4 (soft)
 =======  ===============================  ===============================
 
 The block's own mean read 451.6, 345.5 and 285.9 ps, which set the
-published budget. Flat timing read +6.5 ps of setup at SS and +4.7 ps of
+published budget. In every run the check is also given three bad copies of
+its figures, a group 30 ps off at FF, the tile 8 ps over its budget at TT
+and a missing corner, and must fail on each (``tests/run_balance_check``);
+it did in every run above. Flat timing read +6.5 ps of setup at SS and +4.7 ps of
 hold at FF (ECO top +5.8 and +4.4 ps). Release 1.5's tree also lay inside
 the target, by chance of tree D: the trees before it ran up to 26 ps off.
 
