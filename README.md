@@ -64,7 +64,7 @@ and its group offsets from the balance check on that run's layouts:
 | top sign-off setup/hold | +20.0/+6.1 ps | +4.7/+2.7 ps, with the widened port budgets |
 | ECO sign-off setup/hold | +16.9/+6.1 ps | +5.7/+2.7 ps (`build/so/eco16`) |
 | hand-off readback | 11 of 11 | 11 of 11 in 205 s |
-| continuous integration | 24 of 24, 2,051 s | 29 of 29 in 1,924 s on a clean clone of b8de1de, empty `HOME` |
+| continuous integration | 24 of 24, 2,051 s | 29 of 29 in 1,924 s on a clean clone of b8de1de and in 2,086 s at 63b5ceb (records after the flow), empty `HOME` |
 | flat timing setup/hold | +4.9/+2.8 ps (old reference) | +6.5/+4.7 ps |
 | top hold buffers | 3,063 | 1,693 |
 | tile power | 14.142 mW | 14.114 mW (tree D with its stage) |
