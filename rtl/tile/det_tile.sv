@@ -84,16 +84,74 @@ module det_tile
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Each pin register bank has its own clock gate, opened by its valid pin:
+  // the command fields on a command, the slice and the residual word on a
+  // slice, the configuration fields on a configuration write and the drain
+  // address on a read request. Every use of a bank is qualified by the valid
+  // bit registered beside it, so a bank's value matters only after a load.
+  logic command_clk;
+  logic slice_clk;
+  logic resid_word_clk;
+  logic config_clk;
+  logic read_address_clk;
+
+  clock_gate u_command_gate (
+    .clk        (core_clk),
+    .enable     (hb_cmd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  clock_gate u_slice_gate (
+    .clk        (core_clk),
+    .enable     (hb_valid),
+    .test_enable(scan_en),
+    .gated_clk  (slice_clk)
+  );
+
+  clock_gate u_resid_word_gate (
+    .clk        (core_clk),
+    .enable     (hb_valid),
+    .test_enable(scan_en),
+    .gated_clk  (resid_word_clk)
+  );
+
+  clock_gate u_config_gate (
+    .clk        (core_clk),
+    .enable     (cfg_valid),
+    .test_enable(scan_en),
+    .gated_clk  (config_clk)
+  );
+
+  clock_gate u_read_address_gate (
+    .clk        (core_clk),
+    .enable     (xo_rd_valid),
+    .test_enable(scan_en),
+    .gated_clk  (read_address_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     command_z_q <= hb_cmd_z;
     command_slot_q <= hb_cmd_slot;
     command_iteration_q <= hb_cmd_iter;
     command_bank_q <= hb_cmd_bank;
+  end
+
+  always_ff @(posedge slice_clk) begin
     slice_q <= hb_data;
+  end
+
+  always_ff @(posedge resid_word_clk) begin
     resid_word_q <= rb_data;
+  end
+
+  always_ff @(posedge config_clk) begin
     config_bank_q <= cfg_bank;
     config_address_q <= cfg_addr;
     config_data_q <= cfg_data;
+  end
+
+  always_ff @(posedge read_address_clk) begin
     read_address_q <= xo_rd_addr;
   end
 

@@ -630,19 +630,24 @@ module vaasa_det
     .scan_out    (tile_scan_out[31:28])
   );
 
-  // Tile chains, two stages each way between the edge ports and the tiles
+  // Tile chains, two stages each way between the edge ports and the tiles,
+  // one clock gate for each tile's chains in each stage
   vaasa_scan_pipe #(
-    .WIDTH(TILES * TILE_CHAINS)
+    .WIDTH(TILES * TILE_CHAINS),
+    .GROUP(TILE_CHAINS)
   ) u_scan_in_pipe (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .chain_in (scan_in[TILES*TILE_CHAINS-1:0]),
     .chain_out(tile_scan_in)
   );
 
   vaasa_scan_pipe #(
-    .WIDTH(TILES * TILE_CHAINS)
+    .WIDTH(TILES * TILE_CHAINS),
+    .GROUP(TILE_CHAINS)
   ) u_scan_out_pipe (
     .clk      (core_clk),
+    .scan_en  (scan_en),
     .chain_in (tile_scan_out),
     .chain_out(scan_out[TILES*TILE_CHAINS-1:0])
   );
