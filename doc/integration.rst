@@ -263,9 +263,9 @@ bounded to 354 ps in both modes and has no hold check (see Reset).
 Inputs are timed with a BUFx4 (``BUFx4_ASAP7_75t_L``) driving each pin and
 outputs with 5 fF on each pin, so the SoC's drivers must be at least that
 strong and its loads no larger. obs_ready, chan_ready and soft_valid come
-straight from registers. The observation input has a skid buffer of two
-words, so a source that does not look at obs_ready in the same cycle loses
-nothing. Times in the constraints are in ps and loads in fF, the units of
+straight from registers. obs_ready comes from a register, and a word moves
+only at an edge at which obs_ready is high, as for every stream. Times in
+the constraints are in ps and loads in fF, the units of
 the kit's Liberty.
 
 Reset

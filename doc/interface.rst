@@ -24,7 +24,8 @@ soft_valid     out  1      soft output valid, straight from a register
 soft_data      out  48     soft word
 soft_ready     in   1      soft output ready
 scan_en        in   1      scan shift enable
-scan_in        in   36     scan chain inputs (4t to 4t+3 for tile t, 32 to 35 top)
+scan_in        in   36     scan chain inputs (4t to 4t+3 for tile t, 32 to 35 top),
+                           ignored while scan_en is low
 scan_out       out  36     scan chain outputs, same numbering
 =============  ===  =====  ==================================================
 
@@ -69,16 +70,18 @@ holds y(m) of subcarrier 2j in bits 31:0 and of subcarrier 2j + 1 in bits
 9 holds antenna 1 of subcarriers 2 and 3.
 
 A packet whose type is not in the table, or whose length differs from its
-type's, is skipped with its length payload words and has no effect. Bits of
-a header outside its fields are ignored.
+type's, is skipped with its length payload words and has no effect. A
+type-0x10 header of another length is skipped at once, like any malformed
+packet, also while no observation set is free. Bits of a header outside its
+fields are ignored.
 
 Configuration packets change the staging copy. An OBSERVATION packet commits
 the staging copy to its group and fills the free observation set. The parser
 takes the next header only after the committed copy has been written into
 its bank, and an OBSERVATION header only when an observation set is free.
 While it waits, obs_ready falls once the skid buffer (two words) is full.
-obs_ready is set without looking at obs_valid. It is high only if the skid
-buffer could still take a word after one more had arrived in the cycle
+obs_ready is set without looking at obs_valid. It is high exactly when the
+skid buffer could still take a word after one more had arrived in the cycle
 before, so a stream that never pauses is taken at two words in three
 cycles.
 
@@ -94,8 +97,8 @@ layer k) is {I, Q} with I in the upper 12 bits, and it stands in bits
 The H feeder writes a matrix into the free H set as words of 96 bits. Word
 4m + q of a set holds entries 16m + 4q + i (i = 0 to 3) in bits 24i+23:24i,
 and slice macro j of the set holds bits 32j+31:32j of each word. chan_ready
-is low while neither H set is free. A set becomes free when the last slice
-of its group's last pass has been read.
+is high exactly while an H set is free or being filled. A set becomes free
+when the last slice of its group's last pass has been read.
 
 Soft output
 -----------

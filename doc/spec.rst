@@ -153,11 +153,13 @@ The scheduler starts the next pass straight after the last slice of a pass,
 except that it leaves S = ⌈16/L⌉ idle cycles after every Z pass, so that the
 two z write ports can empty the accumulators. The denoiser job of slot A runs
 during Z(B), and that of slot B during the following R(A), which may belong
-to the next group. At L = 4 a group takes 16·256 + 8·4 = 4,128 cycles when no
-pass is held. A group completes at the edge at which its last soft word is
-transferred. With both sources always valid and soft_ready high, the
-interval between two consecutive completions, from the third group on, must
-not exceed 4,300 cycles at L = 4.
+to the next group, or, when no pass follows, on its own, so the last group
+of a burst completes with no later input. At L = 4 a group takes
+16·256 + 8·4 = 4,128 cycles when no pass is held. A group completes at the edge at which its last soft word is
+transferred. With both sources always valid and soft_ready high, each
+interval between two consecutive completions that ends at the completion of
+group 2 or a later group must not exceed 4,300 cycles at L = 4, and
+4,300·P/256 cycles at other L (8,600 at L = 2, 5,744 at L = 3).
 
 Holds
 ~~~~~
@@ -276,6 +278,11 @@ top units in reset, or running             edge 4     edge 4
 tile logic in reset, or running            edge 5     edge 5
 port registers cleared, or may rise        edge 3     edge 5
 =========================================  =========  =========
+
+A reset may begin before edge 5 of the previous release. A port register is
+then cleared at edge E whenever rst_n was sampled low at edge E − 3, E − 4
+or E − 5, and each other stage follows its own edge in the table in the
+same way.
 
 The port registers are those behind obs_ready, chan_ready and soft_valid.
 A port register is held in reset from one stage before the units behind it

@@ -64,8 +64,9 @@ design review that the run covers.
 run                                              stimulus                                         checked in addition                              covers
 ===============================================  ===============================================  ===============================================  ==============
 ``+test=workload +case=workload``                six groups with both sources always valid and    steady interval between group completions,       findings 1, 2,
-                                                 ``soft_ready`` high                              from the third group on, at most 4,300 cycles    3 and 7
-                                                                                                  at L = 4, printed as ``FIGURE group_cycles``
+                                                 ``soft_ready`` high                              each interval that ends at group 2's completion  3 and 7
+                                                                                                  or later, at most 4,300 cycles at L = 4,
+                                                                                                  printed as ``FIGURE group_cycles``
 ``+test=backpressure +case=workload +seed=1``    ``soft_ready`` low in random stretches, with a   the tag and τ of every word, against a case      finding 5
                                                  stall of 1,000 to 2,500 cycles inside slot B of  whose tag changes at every group
                                                  every even group, which holds the next group's
