@@ -212,6 +212,7 @@ include tests/slicer_sum.mk
 include tests/sequencer_unit.mk
 include tests/regfile_write.mk
 include tests/residual_unit.mk
+include tests/pin_gates.mk
 include eco/eco.mk
 include ci.mk
 

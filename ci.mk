@@ -47,8 +47,8 @@ early-vaasa_det: $(TOP)/place.odb
 # Flat timing of each top follows the step that routed it, so that a tile
 # whose clock insertion moves away from the top's tree fails at landing.
 CI_STEPS := model-check bench lanes regfile xcheck signoff-function signoff-function-vaasa_det_eco \
-	eco-midreset eco-floor slicer-sum sequencer-unit regfile-write residual-unit flow-ci gate-det_tile gate-vaasa_det \
-	flat-timing balance-check equiv-det_tile equiv-vaasa_det early-det_tile early-vaasa_det scan-shift scan-capture \
+	eco-midreset eco-floor slicer-sum sequencer-unit regfile-write residual-unit pin-gates flow-ci gate-det_tile \
+	gate-vaasa_det flat-timing balance-check equiv-det_tile equiv-vaasa_det early-det_tile early-vaasa_det scan-shift scan-capture \
 	eco-vaasa_det_eco flat-timing-eco balance-check-eco pins-vaasa_det_eco equiv-vaasa_det_eco
 
 ci:
@@ -75,7 +75,7 @@ SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
 	build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco balance-check balance-check-eco \
 	scan-shift scan-shift-eco scan-capture xcheck eco-xcheck eco-midreset eco-floor slicer-sum \
-	sequencer-unit regfile-write residual-unit equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
+	sequencer-unit regfile-write residual-unit pin-gates equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
 	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
 
 .PHONY: signoff build-vaasa_det_eco $(SIGNOFF_STEPS)

@@ -554,7 +554,7 @@ an output of their own unit, and mutant 91 changes the residual unit's
 outputs only with a timing that the tile never produces. Each bench was
 also run once on other faults of its unit, put into copies of ``rtl/`` in
 the same way. The verdict lines below are from seed 1 at L = 4, and the
-times are those of the whole target, both runs included.
+times are those of the whole target, every run included.
 
 =======================  ============================  =================================  ======
 target                   runner                        testbench                          time
@@ -562,6 +562,7 @@ target                   runner                        testbench                
 ``make sequencer-unit``  ``tests/run_sequencer_unit``  ``tests/sequencer_unit_tb.sv``     1.0 s
 ``make regfile-write``   ``tests/run_regfile_write``   ``tests/regfile_write_tb.sv``      1.3 s
 ``make residual-unit``   ``tests/run_residual_unit``   ``tests/residual_unit_tb.sv``      1.9 s
+``make pin-gates``       ``tests/run_pin_gates``       ``tests/pin_gates_tb.sv``          1.1 s
 =======================  ============================  =================================  ======
 
 ``make sequencer-unit`` drives the sequencer with 48 R and Z passes under
@@ -670,6 +671,64 @@ word, and it fails with a line that says so.
     o_re not zero in       RESIDUAL UNIT FAIL: 2051 rows checked, 633 r and 0 valid mismatches, first: row 0 of slot 1 (lag 3): rw_addr 64 rw_data 6aa19d87, want 64 c5709d87
       iteration 1
     c of slot A for both   RESIDUAL UNIT FAIL: 2051 rows checked, 322 r and 0 valid mismatches, first: row 0 of slot 1 (lag 3): rw_addr 64 rw_data 800095d5, want 64 80009fef
+
+``make pin-gates`` checks the clock gates of the tile's pin register banks
+and of the two register stages on the tile scan chains at the top
+(``vaasa_scan_pipe``). Every use of a tile bank waits for the valid bit
+registered beside it, and the scan stages carry nothing in functional
+operation, so the benches read the banks by their hierarchical names
+instead of looking at the outputs. The tile bench drives every input pin
+of ``det_tile`` with new random bits in every cycle for 6,000 cycles. It
+starts with four cycles of reset and adds resets of three to five cycles at
+random points. The valid pins are high with a density that changes from
+phase to phase, from never to every cycle, and shift phases of 4 to 43
+cycles hold scan_en high. After each edge the command, slice, residual
+word, configuration and read address banks must hold the pin values of
+that edge when the bank's valid pin (the tile register loads table in the
+interface) or scan_en was high, and keep their old value otherwise. The scan
+bench runs the pipeline at WIDTH 32 and GROUP 4 for 3,000 cycles with random
+``chain_in`` and scan_en phases of 1 to 61 cycles. Both stages and
+``chain_out`` must hold while scan_en is low and move one stage at each edge
+while it is high. Each bench prints the edges it checked for every bank and
+fails when a bank has no load, hold or shift edge. The tile bench also
+passes at L = 2 and 3, and both pass with seeds 2 to 4.
+
+The target runs both benches on ``rtl/`` and then on six copies. In five of
+them one tile bank's ``always_ff`` is clocked by ``core_clk`` instead of its
+gated clock, and in the sixth both pipeline stages are clocked by ``clk``.
+A copy must differ from ``rtl/`` in exactly those lines, and its bench must
+end with a FAIL verdict, so that a copy that does not build is not counted
+as caught. On the RTL before the gates were added (b95703a) the tile bench
+fails on every bank, and the scan bench does not build, because that
+``vaasa_scan_pipe`` has neither scan_en nor GROUP. The runner reports both as
+FAIL. The last five copies below are other faults, made once in the same
+way and not part of the target.
+
+::
+
+    rtl/                   PIN GATES TILE PASS: 6000 cycles, load/hold/shift edges per bank: command 3276/2525/199, slice 3322/2478/199, residual word 3322/2478/199, configuration 3295/2506/199, read address 3266/2533/199
+                           PIN GATES SCAN PASS: 3000 cycles, shift/hold edges near_source_q 1308/1684, near_sink_q 1307/1684
+    command on core_clk    PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 2429, slice 0, residual word 0, configuration 0, read address 0, first: command bank e after a hold edge, want 1c
+    slice on core_clk      PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 2478, residual word 0, configuration 0, read address 0, first: slice bank ca8097acd6da095669e0d76e after a hold edge, want c95aebb311b4f5056d96436f
+    residual word on       PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 0, residual word 2478, configuration 0, read address 0, first: residual word bank 966b45c224bc2fcb after a hold edge, want fd05870df1643e1f
+      core_clk
+    configuration on       PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 0, residual word 0, configuration 2506, read address 0, first: configuration bank 78a0828ac1 after a hold edge, want 30396ec173
+      core_clk
+    read address on        PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 0, residual word 0, configuration 0, read address 2456, first: read address bank 11 after a hold edge, want a
+      core_clk
+    scan stages on clk     PIN GATES SCAN FAIL: 3000 cycles, 1684 near_source_q and 1743 near_sink_q errors, first: near_source_q 303b8f60 after a hold edge, want b6578562
+    b95703a                PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 2429, slice 2478, residual word 2478, configuration 2506, read address 2456, first: command bank e after a hold edge, want 1c
+                           tests/pin_gates_tb.sv:351: error: vaasa_scan_pipe has no parameter GROUP
+    slice gate without     PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 81, residual word 0, configuration 0, read address 0, first: slice bank 8018e8d83d776d79cbdc87b5 after a shift edge, want 37b961c96b89cd2917b443df
+      scan_en
+    configuration gate     PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 0, residual word 0, configuration 3110, read address 0, first: configuration bank Xxxxxxxxxx after a load edge, want 7b97e94876
+      opened by hb_valid
+    read address from      PIN GATES TILE FAIL: 6000 cycles, errors per bank: command 0, slice 0, residual word 0, configuration 0, read address 5842, first: read address bank 18 after a load edge, want b
+      cfg_addr
+    sink gate of the last  PIN GATES SCAN FAIL: 3000 cycles, 0 near_source_q and 1643 near_sink_q errors, first: near_sink_q b525b833 after a hold edge, want 4525b833
+      group always open
+    sink stage from        PIN GATES SCAN FAIL: 3000 cycles, 0 near_source_q and 2991 near_sink_q errors, first: near_sink_q 61d67e1 after a shift edge, want bbca2026
+      chain_in
 
 The two points that coverage misses serve L = 3 only: the clamp of the last
 entry in the scheduler (``vaasa_scheduler.sv``, the ``if`` in
