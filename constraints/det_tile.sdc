@@ -66,9 +66,10 @@ set_output_delay {*}$outside -max 80 $near_outputs
 set_output_delay {*}$outside -min 0 $near_outputs
 
 # Scan ports
-# In shift the chains run straight from the top's ports, 2 ns outside and
-# up to 500 um of wire away. In func they carry nothing and take the
-# broadcast budget.
+# In shift each chain meets a register stage of the top at both ends. The
+# shift budget is that of a port 2 ns outside the block and 500 um of wire
+# away, which covers the register path with room. In func they carry
+# nothing and take the broadcast budget.
 set scan_in_delay [dict get {func 230 shift 2300} $mode]
 set scan_out_delay [dict get {func 170 shift 2300} $mode]
 set_input_delay {*}$outside -max $scan_in_delay $scan_inputs

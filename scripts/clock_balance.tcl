@@ -37,11 +37,19 @@ set_propagated_clock [all_clocks]
 
 # Sinks
 # Rising-edge registers on core_clk, midway between early and late arrival,
-# as the port budgets measure them. SRAMs and clock gates are no sinks.
+# as the port budgets measure them. SRAMs, clock gates and the top's
+# shift-only registers, which get no clock in func, are no sinks.
 set arrival {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_macro]} continue
+  set shift_only 0
+  foreach pattern $shift_only_registers {
+    if {[string match $pattern [get_full_name $cell]]} {
+      set shift_only 1
+    }
+  }
+  if {$shift_only} continue
   set gate 0
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
     if {[get_property $out is_clock]} {

@@ -1,6 +1,17 @@
 # Flat timing of vaasa_det with its eight routed tiles, one mode and corner a session
 set ::env(DESIGN) vaasa_det
 source flow/scripts/load.tcl
+
+proc shift_only {name} {
+  global shift_only_registers
+  foreach pattern $shift_only_registers {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
@@ -82,13 +93,14 @@ if {$reference_kind eq "all"} {
   set_propagated_clock [all_clocks]
 
   # Midway between early and late at each rising-edge register, as the
-  # sign-off helper measures; clock gates and SRAMs are no sinks.
+  # sign-off helper measures; clock gates, SRAMs and the shift-only
+  # registers, which get no clock in func, are no sinks.
   set sums {tile 0.0 top 0.0}
   set counts {tile 0 top 0}
   set top_pins {}
   foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_macro] || [shift_only [get_full_name $cell]]} continue
     set gate 0
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
       if {[get_property $out is_clock]} {
@@ -143,6 +155,7 @@ puts $writer [format "%s %s setup %.1f ps, hold %.1f ps, setup total %.1f ps, ho
 set sums {tile 0.0 top 0.0}
 set counts {tile 0 top 0}
 foreach pin [all_registers -clock_pins] {
+  if {[shift_only [get_full_name [get_cells -of_objects $pin]]]} continue
   set side [expr {[string match u_tile_* [get_full_name $pin]] ? "tile" : "top"}]
   dict set sums $side [expr {[dict get $sums $side] + [get_property $pin arrival_max_rise]}]
   dict incr counts $side

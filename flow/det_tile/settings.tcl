@@ -71,7 +71,7 @@ set clock_routing_layers M3-M5
 
 # Clock tree
 # The skew bound keeps the port registers near the mean arrival, within the
-# 30 ps that sign-off allows on this kit. The slew aim at the slow corner
+# 5% of the period (35.45 ps) that sign-off allows on this kit. The slew aim at the slow corner
 # leaves the typical corner under its 60 ps.
 # The tree uses no f-sized buffers, whose inputs load their drivers twice as
 # much, and BUFx10 roots the tree and each gate's branch: 407 buffers for
@@ -87,7 +87,7 @@ set clock_max_slew 55
 # The tree's own kinds of buffer, between the clock pin and the root, bring
 # the insertion to its budget. The first drives the wire to the root and is
 # sized on the routed tile.
-set clock_stage_cells {BUFx4_ASAP7_75t_L}
+set clock_stage_cells {BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_stage_sizes {BUFx4 BUFx5 BUFx8 BUFx10}
 
 # Repair after the tree

@@ -177,10 +177,11 @@ proc remove_buffer_rounds {names} {
 # Tolerance on the margins after routing
 # New wires change the extracted capacitance of the unchanged wires beside
 # them, clock nets among them, by hundredths of a femtofarad. Ends near a
-# margin then move by up to 0.15 ps, and no cell can be held to stop that,
-# so an end may fall under its margin, or under its routed slack where that
-# was under the margin, by less than 0.2 ps.
-set wire_tolerance 0.2
+# margin then move by up to 0.3 ps (0.27 ps on a scan input whose path and
+# clock held no changed cell), and no cell can be held to stop that, so an
+# end may fall under its margin, or under its routed slack where that was
+# under the margin, by less than 0.3 ps.
+set wire_tolerance 0.3
 
 # Routed figures
 set routed_worst [worst_by_corner]

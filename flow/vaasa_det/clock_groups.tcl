@@ -1,11 +1,22 @@
 # Register groups of the top and their clock offsets from the tiles
 
-# Rising-edge registers on core_clk, without SRAMs and clock gates
+proc shift_only {name} {
+  global shift_only_registers
+  foreach pattern $shift_only_registers {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Rising-edge registers on core_clk, without SRAMs, clock gates and the
+# shift-only registers
 proc clock_sinks {} {
   set sinks {}
   foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_macro] || [shift_only [get_full_name $cell]]} continue
     set gate 0
     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
       if {[get_property $out is_clock]} {

@@ -62,6 +62,11 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_exclude {u_scan_in_pipe.* u_scan_out_pipe.* u_reset.u_sync.*}
 
+# Shift-only registers
+# The scan pipeline stages' clock gates open on scan_en alone, so with
+# scan_en held low in func they get no clock. They belong to no clock group.
+set shift_only_registers {u_scan_in_pipe.* u_scan_out_pipe.*}
+
 # Placement
 set place_density 0.45
 set port_cell_reach 30.0
