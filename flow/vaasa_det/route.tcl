@@ -16,9 +16,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M2 -to
 # Arrivals before routing miss the extracted ones by up to 17 ps, so the
 # last buffer of each branch is sized again on the extracted wires. Each
 # tile's buffer takes the size and flavour that bring its clock pin nearest
-# the tiles' mean, and the registers' head buffer the one that brings the
-# group furthest from the tiles' registers nearest, against the balance
-# target of each corner.
+# the block's published insertion less the tile's, and the registers' head
+# the one that brings the group furthest from the tiles' registers, or the
+# block's mean furthest from its band, nearest, against the balance target
+# of each corner. Aimed at the tiles' own mean, the tile buffers slowed the
+# early tiles and left the block 9 ps over its band at SS.
 source flow/vaasa_det/clock_groups.tcl
 source flow/clock_budget.tcl
 set block [ord::get_db_block]
@@ -59,10 +61,13 @@ proc trim_buffer {inst score} {
 }
 
 set trimmed {}
+set targets {}
+foreach corner {slow fast} {
+  dict set targets $corner [expr {[dict get $block_insertion_budget $corner] - [dict get $tile_insertion_budget $corner]}]
+}
 foreach inst [$block getInsts] {
   if {![string match clock_tile_* [$inst getName]]} continue
   set pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]] -filter "direction == input"]
-  set targets [dict create slow [pin_mean slow] fast [pin_mean fast]]
   set score [list apply {{pin targets} {
     set worst 0.0
     foreach corner {slow fast} {
@@ -74,27 +79,38 @@ foreach inst [$block getInsts] {
     lappend trimmed $inst
   }
 }
+lassign [clock_groups] group_sinks group_of
+source flow/vaasa_det/group_trim.tcl
+lappend trimmed {*}[trim_groups $trim_report]
+
 # The head may also take its input from one stage further up, where the
 # chain came out a stage too long.
 set head [$block findInst clock_match_0]
-lassign [clock_groups] group_sinks group_of
+# The block's mean counts against its published band as a group does
+# against its limit, since the head moves both.
 set score {apply {{} {
-  global tile_insertion_budget group_of clock_balance_limit
+  global tile_insertion_budget group_of clock_balance_limit block_insertion_budget block_insertion_tolerance
   set worst 0.0
   foreach corner {slow fast} {
     set tiles [expr {[pin_mean $corner] + [dict get $tile_insertion_budget $corner]}]
     set sums {}
     set counts {}
+    set all_sum 0.0
+    set all_count 0
     dict for {name time} [corner_arrivals $corner] {
       if {![dict exists $group_of $name]} continue
       set group [dict get $group_of $name]
       dict set sums $group [expr {([dict exists $sums $group] ? [dict get $sums $group] : 0.0) + $time}]
       dict incr counts $group
+      set all_sum [expr {$all_sum + $time}]
+      incr all_count
     }
     dict for {group sum} $sums {
       set offset [expr {$sum / [dict get $counts $group] - $tiles}]
       set worst [expr {max($worst, abs($offset) / [dict get $clock_balance_limit $corner])}]
     }
+    set block_gap [expr {$all_sum / $all_count - [dict get $block_insertion_budget $corner]}]
+    set worst [expr {max($worst, abs($block_gap) / $block_insertion_tolerance)}]
   }
   return $worst
 }}}
@@ -105,26 +121,39 @@ foreach iterm [$head_input getITerms] {
     set stage [$iterm getInst]
   }
 }
-set kept_score [eval $score]
+# The stage is kept or bypassed as the better of the two does with the
+# head at its best size, then the stage and the head are sized in turn.
 if {$stage ne ""} {
+  set original [[$head getMaster] getName]
+  trim_buffer $head $score
+  set kept_score [eval $score]
+  set kept_master [[$head getMaster] getName]
   set upstream [[$stage findITerm A] getNet]
   $head setDoNotTouch 0
   [$head findITerm A] disconnect
   [$head findITerm A] connect $upstream
+  trim_buffer $head $score
   if {[eval $score] < $kept_score} {
-    puts $trim_report [format "trim: %s bypassed, worst group %.2f of its limit against %.2f" [$stage getName] \
+    puts $trim_report [format "trim: %s bypassed, worst %.2f of its limit against %.2f" [$stage getName] \
       [eval $score] $kept_score]
     $stage setDoNotTouch 0
     odb::dbInst_destroy $stage
     odb::dbNet_destroy $head_input
     lappend trimmed $head
   } else {
+    $head setDoNotTouch 0
     [$head findITerm A] disconnect
     [$head findITerm A] connect $head_input
+    replace_cell [$head getName] $kept_master
+    $head setDoNotTouch 1
+    if {[trim_buffer $stage $score]} {
+      lappend trimmed $stage
+    }
+    if {[trim_buffer $head $score] || $kept_master ne $original} {
+      lappend trimmed $head
+    }
   }
-  $head setDoNotTouch 1
-}
-if {[trim_buffer $head $score] && [lsearch -exact $trimmed $head] < 0} {
+} elseif {[trim_buffer $head $score]} {
   lappend trimmed $head
 }
 

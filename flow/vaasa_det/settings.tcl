@@ -100,6 +100,8 @@ set clock_match_step 25.0
 set clock_match_limit 12
 set clock_trim_sizes {BUFx4 BUFx5 BUFx8 BUFx10 BUFx12f}
 set clock_balance_limit {slow 15.0 fast 10.0}
+set group_trim_threshold 0.5
+set clock_trim_slew 60
 set sram_clock_pins {clk rclk wclk}
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead 100
@@ -113,12 +115,14 @@ set sram_clock_tolerance 15
 # setup up to 2.4 ps worse, and routing took up to 4 ps of hold from the
 # global routes. Hold repair may pad up to 40% of the cells, over its
 # default limit of 20%. On routed wires, repair and the port hold trim keep
-# 5 ps, which covers sign-off's extraction. Flat timing counts the port
-# budgets from the top's own registers, as sign-off does, so it needs no
-# more; with the tiles' registers in its reference it took 7 ps more.
+# 3.5 ps, which covers sign-off's extraction. Each ps of it costs the input
+# port paths about 2 ps of setup at SS, where their padding lies. Flat
+# timing counts the port budgets from the top's own registers, as sign-off
+# does, so it needs no more; with the tiles' registers in its reference it
+# took 7 ps more.
 set hold_margin 8
 set setup_margin 10
-set routed_hold_margin 5
+set routed_hold_margin 3.5
 set hold_buffer_percent 40
 set hold_trim_guard 2
 set hold_trim_masters {}

@@ -65,7 +65,7 @@ $(TOP)/groute.odb: $(call stamps,$(TOP)/cts.odb $(TOP_FLOW) $(TOP_FLOW_DIR)/grou
 	@cat $(TOP)/groute.rpt
 
 $(TOP)/route.odb: LEVEL_DIR := $(TOP)
-$(TOP)/route.odb: $(call stamps,$(TOP)/groute.odb $(TOP_FLOW) $(TOP_FLOW_DIR)/route.tcl)
+$(TOP)/route.odb: $(call stamps,$(TOP)/groute.odb $(TOP_FLOW) $(TOP_FLOW_DIR)/route.tcl $(TOP_FLOW_DIR)/group_trim.tcl)
 	$(call timed,route,$(TOP_PNR) $(TOP_FLOW_DIR)/route.tcl)
 	@cat $(TOP)/route.rpt
 
