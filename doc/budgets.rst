@@ -87,9 +87,11 @@ Scan
 ----
 
 In func the scan ports carry nothing and take the broadcast budget. In
-shift the 32 tile chains run straight from the top's ports, whose budget is
-2 ns, over up to 500 um of wire, so the tile's scan ports have 2,300 ps in
-and out against the 10 ns period. scan_en is held low by case analysis in
+shift each of the 32 tile chains passes two register stages of the top at
+each end, so the tile's scan pins face a register of the top. We keep the
+budget of 2,300 ps in and out against the 10 ns period that a port 2 ns
+outside the block and 500 um of wire away would need. It is larger than the
+register path needs, so it only makes the tile's scan timing conservative. scan_en is held low by case analysis in
 func. In shift it is free, so shift and capture are both timed at 10 ns.
 The layout flow leaves it free in the functional period too, so that the
 shift paths get their hold repair.

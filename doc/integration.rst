@@ -28,8 +28,14 @@ the block's neighbours by a fixed figure from that release on:
 * every port delay in the constraints widens by that tolerance, so the
   maximum input and output delays grow by 5 ps and the minimums become
   -5 ps;
-* the pins, the outline, the port budgets of section Ports and budgets and
-  the logic stay as they are.
+* the tile's pin register banks (command fields, slice, residual word,
+  configuration fields and drain address) and the two register stages of
+  the scan pipeline at each end of the tile chains get clock gates of
+  their own. No functional output changes. The scan pipeline stages now
+  hold while scan_en is low, so they no longer move in the capture cycle,
+  and the test program must take that into account;
+* the pins, the outline and the port budgets of section Ports and budgets
+  stay as they are.
 
 What changed in release 1.5
 ---------------------------
@@ -219,9 +225,9 @@ The tile's figure is the mean arrival at its registers from its clock pin
 with no driver on the pin, as its timing views are written. It matters
 only for flat timing with the tile's netlist, and for the top's tree, which
 is built to it. The tile's slow view gives a clock-tree arc from
-207.0 ps (``min_clock_tree_path``, the earliest register) to 239.1 ps
+202.2 ps (``min_clock_tree_path``, the earliest register) to 241.6 ps
 (``max_clock_tree_path``, the latest) at the smallest input slew, and
-the fast view 121.5 to 142.6 ps, rising edges (``runs/clock.rst``).
+the fast view 114.8 to 140.7 ps, rising edges (``runs/gates.rst``).
 
 Inside the block the tiles hang on a trunk that runs from the pin along the
 spine to the centre and in an H to each column, and the top's registers on
@@ -295,8 +301,10 @@ Scan
 The block has 36 scan chains and shifts at 100 MHz (the shift mode's 10 ns
 period). Chains 0 to 31 belong to the tiles, chains 4t to 4t+3 to tile t,
 and pass two plain register stages at each end inside the top, so each is
-four flops longer than the tile's own chain. Chains 32 to 35 hold the top's
-own flops.
+four flops longer than the tile's own chain. Each stage of a tile's four
+chains has a clock gate that scan_en opens, so the stages move in every
+shift cycle and hold in functional operation and in the capture cycle.
+Chains 32 to 35 hold the top's own flops.
 
 ===============  ==========================  =================
 chain            flops                       scan_in, scan_out

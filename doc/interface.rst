@@ -238,6 +238,11 @@ cycle later.
 ===============================  ==========================================================
 register bank                    gate open in a cycle with
 ===============================  ==========================================================
+command field pin registers      hb_cmd_valid high at the pins
+slice pin registers              hb_valid high at the pins
+residual word pin registers      hb_valid high at the pins
+configuration pin registers      cfg_valid high at the pins
+drain address pin register       xo_rd_valid high at the pins
 lane address registers           an R pass command at the pin registers, or a slice of an
                                  R pass there with no command beside it, or a Z slice that
                                  holds row-0 entries at the operand stage
@@ -254,6 +259,8 @@ So an R pass loads the lane address registers in its command cycle and in
 every slice cycle, and a Z pass loads them only for the slices that hold row-0
 entries, 16/L of them (six at L = 3). A register-file entry takes no clock
 edge while no write port names it, also in the cycles after a reset.
+The valid pin registers, the reset pin register and the other control bits
+with a reset are single flops and run on the free clock.
 
 Requests that meet
 ------------------
