@@ -112,6 +112,15 @@ b8de1de  both           flat timing; balance     +6.5      0       +4.7 ps   n/a
                         parasitics
 d318a6d  vaasa_det      top on the recovery-by-  −1.8      −7.4    +6.4 ps   0         0      top only      ``clock.rst``
                         part tile
+0c0b936  det_tile       pin registers gated,     +10.0     0       +7.6 ps   n/a       n/a    5,501 µm²     ``gates.rst``
+                        stage in two cells;
+                        sign-off slack,
+                        13.986 mW
+0c0b936  vaasa_det      top on the gated tile,   −1.5      n/a     +4.3 ps   n/a       n/a    n/a           ``gates.rst``
+                        trim of b8de1de
+5bfbb10  vaasa_det      group trim, sign-off     +6.3      0       +3.4 ps   n/a       n/a    n/a           ``gates.rst``
+                        slack; balance passes
+5bfbb10  both           flat timing              +3.4      0       +3.1 ps   n/a       n/a    n/a           ``gates.rst``
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all
