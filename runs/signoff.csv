@@ -21,7 +21,7 @@ vaasa_det,exceptions,3
 vaasa_det,hold_slack_ns,0.003397
 vaasa_det,max_delays_ns,0.354
 vaasa_det,period_ns,0.709
-vaasa_det,power_mw,280.723
+vaasa_det,power_mw,274.124
 vaasa_det,setup_slack_ns,0.006349
 vaasa_det,synth_cells,8343
 vaasa_det,timed_endpoints,25600
@@ -35,7 +35,7 @@ vaasa_det_eco,exceptions,3
 vaasa_det_eco,hold_slack_ns,0.003397
 vaasa_det_eco,max_delays_ns,0.354
 vaasa_det_eco,period_ns,0.709
-vaasa_det_eco,power_mw,280.723
+vaasa_det_eco,power_mw,274.124
 vaasa_det_eco,setup_slack_ns,0.006349
 vaasa_det_eco,synth_cells,8355
 vaasa_det_eco,timed_endpoints,25600
