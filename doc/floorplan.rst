@@ -287,7 +287,7 @@ The chains of 3,595 flops came out 898, 899, 899 and 899 long.
 
 The tiles' 32 chains pass through the two-stage scan pipelines
 (``u_scan_in_pipe``, ``u_scan_out_pipe``), whose 128 flops stay plain flops
-and are in no chain of the top. Both stages of the reset synchronizer
+behind clock gates that scan_en opens, and are in no chain of the top. Both stages of the reset synchronizer
 (``u_reset.u_sync``) also stay plain, so no chain can end on its first
 stage. The other reset flops are clocked through the reset pipeline's clock
 gate, which scan_en opens, and are stitched like any other flop.

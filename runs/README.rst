@@ -87,13 +87,13 @@ eaa4469  vaasa_det_eco  sign-off timing on J's    +0.07     0       +6.2 ps   n/
                         port flavours
 130e660  both           flat timing, input port  +4.9      0       +2.8 ps   n/a       n/a    n/a           ``top.rst``
                         flavours
-f1a54b3  det_tile       release 1.5 run: OPEN    +12.1     0       +7.4 ps   0         0      5,490 µm²     ``release.rst``
+f1a54b3  det_tile       release 1.5 run: OPEN    +12.1     0       +7.4 ps   0         0      5,490 µm²     ``release-1.5.rst``
                         (power goal)
-f1a54b3  vaasa_det      release 1.5 run: OPEN    +20.0     0       +6.1 ps   0         0      2,777 µm²     ``release.rst``
+f1a54b3  vaasa_det      release 1.5 run: OPEN    +20.0     0       +6.1 ps   0         0      2,777 µm²     ``release-1.5.rst``
                         (levels)
-f1a54b3  vaasa_det_eco  release 1.5 run: OPEN    +16.9     0       +6.1 ps   0         0      2,777 µm²     ``release.rst``
+f1a54b3  vaasa_det_eco  release 1.5 run: OPEN    +16.9     0       +6.1 ps   0         0      2,777 µm²     ``release-1.5.rst``
                         (levels)
-f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a       n/a    n/a           ``release.rst``
+f1a54b3  both           flat timing, release,    +4.9      0       +2.8 ps   n/a       n/a    n/a           ``release-1.5.rst``
                         both tops
 4b87cdf  det_tile       current flow, sign-off   +12.8     0       +7.8 ps   n/a       n/a    5,518 µm²     ``power.rst``
                         timing: 14.114 mW

@@ -12,25 +12,47 @@ instances of one logic-only tile, `det_tile`, under the top level
 The picture shows the routed top level: the north row of tiles, the spine
 with the residual, observation and H macros, and the mirrored south row.
 
-## Release 1.6, in progress
+## Release 1.6
 
 Release 1.6 fixes the clock latency of both levels as budgets and builds
-both trees to them, so that the tile's power levers can be judged on a top
-whose balance does not move with the tile's tree
-([doc/plan.rst](doc/plan.rst), section "Release 1.6: clock latency by
-budget"). **It is not built as a release and not signed off.** No clean
-`make signoff` has run on it, and the tile's power goal of 13.27 mW is
-still missed: no lever met it with the top's checks met.
+both trees to them ([doc/plan.rst](doc/plan.rst), section "Release 1.6:
+clock latency by budget"). It also gives the last register banks that ran
+on the free clock a clock gate each: in every tile the pin registers of
+the command fields, the slice, the residual word, the configuration fields
+and the drain address, and in the top the two register stages at each end
+of the 32 tile scan chains ([runs/gates.rst](runs/gates.rst)). No
+functional output changes. The tile, the top and the τ floor ECO were laid
+out again from synthesis.
 
-What is in the flow (commits 511c9c1 to b8de1de):
+**Release 1.6 is not signed off yet.** A first `make signoff` on a
+clean checkout of commit 5dd793f ended `det_tile` SIGNOFF OPEN, with 27
+checks passed and only the listed power goal open (13.986 mW against
+13.27 mW). `vaasa_det` passed 28 checks, had `levels` open for the tile's
+goal and failed one item, `record`: the top's power of 274.12 mW lay 2.35%
+under the row that release 1.4's run had written (280.72 mW). That run was
+stopped during the ECO's sign-off, the top's and the ECO's power rows were
+renewed (commit aa4bcdb), and a second run was started from a clean
+checkout of aa4bcdb ([runs/release.rst](runs/release.rst)).
 
+What is in the flow:
+
+- The pin register banks open on their valid pins and the scan pipeline
+  stages on scan_en (commit 18fa3a9). `make pin-gates` drives every tile
+  pin with new random bits in every cycle, fails when a bank takes a value
+  without its load condition, and must fail on a copy of the RTL with any
+  one bank, or the pipeline, on the free clock. It runs in CI and `make
+  signoff`.
 - The tile reaches an insertion budget of 225, 165 and 131 ps at SS, TT
   and FF (no driver on its clock pin, tolerance 5 ps) through a root delay
-  stage sized on the routed, extracted tile. Tree D reads 224.5, 165.2
-  and 131.4 ps (`make arrival-det_tile`).
+  stage of two cells, the second sized on the routed, extracted tile. The
+  gated tile reads 225.5, 165.0 and 130.9 ps (`make arrival-det_tile`);
+  with one stage cell it reached only 215.2 ps at SS.
 - The top hangs the tiles on a trunk of its own and its registers on a
-  chain of the tile's buffer kinds, and trims the last buffer of each
-  branch on the extracted top ([runs/clock.rst](runs/clock.rst)).
+  chain of the tile's buffer kinds. On the extracted top a trim aims each
+  tile's buffer at the block's budget less the tile's, sizes the buffers
+  that clock one register group without ports alone toward the block's
+  mean, and sizes the head and its matched stage against the balance
+  target and the block's band (commit 5bfbb10).
 - The block's insertion is published at 452, 346 and 286 ps with a
   tolerance of 5 ps, and the top's constraints widen every port budget by
   that tolerance. The integration notes give both budgets.
@@ -46,31 +68,28 @@ What is in the flow (commits 511c9c1 to b8de1de):
   its mutant; mutant 91 shows only with products two cycles behind the
   residual word, which the tile never gives.
 
-Measured on the build of this flow at commit b8de1de (tree D with its
-stage, the top built to the budget), whose figures equal those of the first
-build of the top tree: sign-off's slack, clocks, electrical, sdc and
-parasitics checks of the top (`runs/signoff/partial-1.6.txt`, the top on commit 9e94618's
-build of the same flow) and of the ECO, flat timing and the balance check of both
-tops, and `make handoff`. Release 1.5's figures are from its release run,
-and its group offsets from the balance check on that run's layouts:
+Measured on the first release run (5dd793f) where the row says so, and
+otherwise on builds of the same flow (tile at 0c0b936, top and ECO at
+5bfbb10), which the release run rebuilt with the same figures wherever
+both were read. Release 1.5's figures are from its release run:
 
-| figure | release 1.5 | release 1.6 flow |
+| figure | release 1.5 | release 1.6 |
 |---|---|---|
-| tile insertion SS/TT/FF, no driver | 200.0/146.8/116.4 ps (natural) | 224.5/165.2/131.4 ps |
-| block insertion SS/TT/FF | 447.5/338.2/276.4 ps | 451.6/345.5/285.9 ps |
-| group offsets from the tiles, SS | -8.5 to +6.3 ps | -10.9 to +3.7 ps |
-| group offsets, TT | -5.4 to +7.8 ps | -9.9 to -3.8 ps |
-| group offsets, FF | -2.9 to +9.7 ps | -8.3 to -3.4 ps |
-| top sign-off setup/hold | +20.0/+6.1 ps | +4.7/+2.7 ps, with the widened port budgets |
-| ECO sign-off setup/hold | +16.9/+6.1 ps | +5.7/+2.7 ps (`build/so/eco16`) |
-| hand-off readback | 11 of 11 | 11 of 11 in 205 s |
-| continuous integration | 24 of 24, 2,051 s | 29 of 29 in 1,924 s on a clean clone of b8de1de and in 2,086 s at 63b5ceb (records after the flow), empty `HOME` |
-| flat timing setup/hold | +4.9/+2.8 ps (old reference) | +6.5/+4.7 ps |
-| top hold buffers | 3,063 | 1,693 |
-| tile power | 14.142 mW | 14.114 mW (tree D with its stage) |
+| tile insertion SS/TT/FF, no driver | 200.0/146.8/116.4 ps (natural) | 225.5/165.0/130.9 ps |
+| block insertion SS/TT/FF (balance check) | 447.5/338.2/276.4 ps | 451.9/344.3/284.0 ps |
+| group offsets from the tiles, SS | -8.5 to +6.3 ps | -14.0 to +6.3 ps |
+| group offsets, TT | -5.4 to +7.8 ps | -11.2 to +0.2 ps |
+| group offsets, FF | -2.9 to +9.7 ps | -8.6 to -2.7 ps |
+| tile sign-off setup/hold | +12.1/+7.4 ps | +10.0/+7.6 ps (first release run) |
+| top sign-off setup/hold | +20.0/+6.1 ps | +6.3/+3.4 ps, with the widened port budgets (first release run) |
+| ECO sign-off setup/hold | +16.9/+6.1 ps | +6.3/+3.4 ps (slack check alone) |
+| flat timing setup/hold, top and ECO | +4.9/+2.8 ps (old reference) | +3.4/+3.1 ps |
+| tile power | 14.142 mW | 13.986 mW (first release run) |
+| block power as sign-off counts it | 275.88 mW | 274.12 mW (first release run) |
+| continuous integration | 24 of 24, 2,051 s | 30 of 30 on a clean clone of 48fe372, 1,751 s in its steps, empty `HOME` |
 
-The power levers, each on the balanced top (`runs/power.rst`,
-`runs/recover.rst`, `runs/wire.rst`):
+The power levers, each judged before the gates on the balanced top of
+commit b8de1de (`runs/power.rst`, `runs/recover.rst`, `runs/wire.rst`):
 
 | lever | tile power | tile sign-off timing | top checks | kept |
 |---|---|---|---|---|
@@ -89,6 +108,10 @@ the setup of the observation input ports, at about 0 to 6 ps, moves by
 every tree candidate passed flat timing. The weaknesses and what is open
 are listed in [runs/clock.rst](runs/clock.rst).
 
+The gates then took tree D's tile from 14.114 to 13.986 mW, mostly in the
+tile's port registers (0.578 to 0.449 mW). None of the levers above was
+judged again on the gated tile.
+
 ## Release 1.5
 
 Release 1.5 lowers the tile's power on the workload by implementation
@@ -99,7 +122,7 @@ wherever every path keeps the pre-route margins. The top was built again
 on the new tile's views, and release 1.4's τ floor ECO was applied to it
 again. [runs/power.rst](runs/power.rst) records the breakdown and each
 lever, [runs/top.rst](runs/top.rst) the top on the new tile and
-[runs/release.rst](runs/release.rst) the release run.
+[runs/release-1.5.rst](runs/release-1.5.rst) the release run.
 
 **Release 1.5 is not signed off.** One `make signoff` on a clean
 checkout of commit f1a54b3, with an empty `build/`, ends SIGNOFF OPEN at
@@ -319,6 +342,7 @@ step.
 | `make scan-capture` | the scan capture of the lane read ports on the routed tile |
 | `make slicer-sum` | the unit bench of one slicer's sum and slope count, and its required failure on a copy with sum_a[0] stuck at 1 |
 | `make residual-unit regfile-write sequencer-unit` | the unit benches of the tile's control mutants 91, 95 and 96, each with its required failure on a copy with its mutant |
+| `make pin-gates` | the unit benches of the tile's pin register gates and the top's scan pipeline gates, and their required failure on six copies with one bank or the pipeline on the free clock |
 | `scripts/fanout_distance DEF PATTERN [UNIT]` | distance from matching flops to the gates they drive, in a placed DEF |
 | `make pins-vaasa_det` | every pin of the routed top against the integration notes, the check's own failing case, and the port registers' distance from their pins |
 | `scripts/port_distance DEF [--limit UM]` | distance from each port to the register behind it |
