@@ -35,4 +35,4 @@ stopped during the ECO's sign-off. ``signoff run ... --only power
 held no sign-off report of the tile, counted the tiles at their Liberty's
 figure, none, and wrote 162.23 mW, so it was not used.
 
-SECOND_RUN
+A second run on a clean clone of aa4bcdb followed.
