@@ -22,7 +22,8 @@ the command fields, the slice, the residual word, the configuration fields
 and the drain address, and in the top the two register stages at each end
 of the 32 tile scan chains ([runs/gates.rst](runs/gates.rst)). No
 functional output changes. The tile, the top and the τ floor ECO were laid
-out again from synthesis.
+out again from synthesis. The τ floor ECO's patches in `eco/` apply to the
+new top unchanged, so no ECO or metal-change script has gone out of use.
 
 **Release 1.6 is not signed off yet.** A first `make signoff` on a
 clean checkout of commit 5dd793f ended `det_tile` SIGNOFF OPEN, with 27
