@@ -7,22 +7,22 @@ Sixteen blocks carry one 100 MHz carrier's uplink. This page is for the
 engineer who places the block in the SoC: what the block needs at its edge,
 what it gives back, and what the hand-off views hold.
 
-Release 1.5 of the block has release 1.4's RTL, pins, outline, port
-budgets and τ floor ECO, on a tile whose layout draws less power and a top
-rebuilt around it. It comes from one release run from a clean checkout
+Release 1.6 of the block has release 1.4's pins, outline, port budgets
+and τ floor ECO, clock gates on the tile's pin registers and on the top's
+scan pipeline, and clock insertion built to published budgets at both
+levels. It comes from one release run from a clean checkout
 (``runs/release.rst``), which gives the sign-off verdicts of the tile, of
 the top and of the ECO's top. Unless a line says otherwise, the figures on
 this page come from that run and describe the ECO's top.
 
-What changes in release 1.6
+What changed in release 1.6
 ---------------------------
 
-Release 1.6 is not released yet: the views that this page describes are
-still release 1.5's. Its flow builds the block to published clock
-insertion budgets, which section Clock gives, so that the SoC can clock
-the block's neighbours by a fixed figure from that release on:
+Release 1.6 builds the block to published clock insertion budgets, which
+section Clock gives, so that the SoC can clock the block's neighbours by a
+fixed figure from this release on. For the SoC this means:
 
-* the block's insertion delay becomes 452, 346 and 286 ps at SS, TT and FF
+* the block's insertion delay is 452, 346 and 286 ps at SS, TT and FF
   with a tolerance of 5 ps, against release 1.5's measured 445.7, 337.7
   and 276.6 ps, which moved with every tile;
 * every port delay in the constraints widens by that tolerance, so the
@@ -35,7 +35,12 @@ the block's neighbours by a fixed figure from that release on:
   hold while scan_en is low, so they no longer move in the capture cycle,
   and the test program must take that into account;
 * the pins, the outline and the port budgets of section Ports and budgets
-  stay as they are.
+  stay as they are. The tile's views, and the top's netlist, SPEF and
+  constraints, are new files and must replace release 1.5's together.
+* the scan pipeline's registers have no clock under the func
+  constraints, so scan_out and the paths into those registers are untimed
+  in func, and the hand-off's readback of the func constraints fails on
+  them (128 endpoints). They are timed in shift.
 
 What changed in release 1.5
 ---------------------------
@@ -344,7 +349,7 @@ the levels, since their drops add:
 =========  =========  =============================  ==============================
 level      share      measured VDD / VSS             run
 =========  =========  =============================  ==============================
-top        2.5%       1.43% / 1.21%                  release run
+top        2.5%       1.36% / 1.21%                  release run
 tile       0.5%       0.13% / 0.13%                  release run
 =========  =========  =============================  ==============================
 
@@ -356,11 +361,11 @@ run). Power on the workload at the typical corner comes two ways
 =============================  =====================  ====================
 part                           as sign-off counts it  by the specification
 =============================  =====================  ====================
-eight tiles (8 × 14.142 mW)    113.14 mW              113.14 mW
-top level's own cells          9.51 mW                9.51 mW
-18 SRAMs, their Liberty views  101.24 mW              not counted
+eight tiles (8 × 13.986 mW)    111.89 mW              111.89 mW
+top level's own cells          8.99 mW                8.99 mW
+18 SRAMs, their Liberty views  101.25 mW              not counted
 18 SRAMs at full rate          52.00 mW               52.00 mW
-block                          275.88 mW              174.65 mW
+block                          274.12 mW              172.88 mW
 =============================  =====================  ====================
 
 The specification's method counts the tiles, the top's own cells and the

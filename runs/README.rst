@@ -121,6 +121,15 @@ d318a6d  vaasa_det      top on the recovery-by-  −1.8      −7.4    +6.4 ps  
 5bfbb10  vaasa_det      group trim, sign-off     +6.3      0       +3.4 ps   n/a       n/a    n/a           ``gates.rst``
                         slack; balance passes
 5bfbb10  both           flat timing              +3.4      0       +3.1 ps   n/a       n/a    n/a           ``gates.rst``
+5dd793f  vaasa_det      first release 1.6 run:   +6.3      0       +3.4 ps   0         0      2,712 µm²     ``release.rst``
+                        FAIL (record, power)
+aa4bcdb  det_tile       release 1.6 run: OPEN    +10.0     0       +7.6 ps   0         0      5,501 µm²     ``release.rst``
+                        (power goal)
+aa4bcdb  vaasa_det      release 1.6 run: OPEN    +6.3      0       +3.4 ps   0         0      2,712 µm²     ``release.rst``
+                        (levels)
+aa4bcdb  vaasa_det_eco  release 1.6 run: OPEN    +6.3      0       +3.4 ps   0         0      2,713 µm²     ``release.rst``
+                        (levels)
+aa4bcdb  both           flat timing, release     +3.4      0       +3.1 ps   n/a       n/a    n/a           ``release.rst``
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -25,15 +25,19 @@ functional output changes. The tile, the top and the τ floor ECO were laid
 out again from synthesis. The τ floor ECO's patches in `eco/` apply to the
 new top unchanged, so no ECO or metal-change script has gone out of use.
 
-**Release 1.6 is not signed off yet.** A first `make signoff` on a
-clean checkout of commit 5dd793f ended `det_tile` SIGNOFF OPEN, with 27
-checks passed and only the listed power goal open (13.986 mW against
-13.27 mW). `vaasa_det` passed 28 checks, had `levels` open for the tile's
-goal and failed one item, `record`: the top's power of 274.12 mW lay 2.35%
-under the row that release 1.4's run had written (280.72 mW). That run was
-stopped during the ECO's sign-off, the top's and the ECO's power rows were
-renewed (commit aa4bcdb), and a second run was started from a clean
-checkout of aa4bcdb ([runs/release.rst](runs/release.rst)).
+**Release 1.6 is signed off as far as the open power goal allows.** One
+`make signoff` on a clean checkout of commit aa4bcdb, with an empty
+`build/`, ends SIGNOFF OPEN at all three levels, and the open item is the
+same at each: the tile's power goal of 13.27 mW, which the tile misses at
+13.986 mW and which `signoff/pending` lists. `det_tile` passed its other
+27 checks, `vaasa_det` 29 and `vaasa_det_eco` 30, where `levels` carries
+the tile's open goal up. No step of the run failed
+([runs/release.rst](runs/release.rst)). A first run at 5dd793f had failed
+`record` at the top on its power alone, 274.12 mW against release 1.4's
+row of 280.72 mW, and was stopped; the power rows were then renewed.
+`make handoff` on the release run's layouts read back 10 of 11 views and
+failed on the top's func constraints, which leave the scan pipeline's
+registers untimed (see the open items below).
 
 What is in the flow:
 
@@ -69,24 +73,23 @@ What is in the flow:
   its mutant; mutant 91 shows only with products two cycles behind the
   residual word, which the tile never gives.
 
-Measured on the first release run (5dd793f) where the row says so, and
-otherwise on builds of the same flow (tile at 0c0b936, top and ECO at
-5bfbb10), which the release run rebuilt with the same figures wherever
-both were read. Release 1.5's figures are from its release run:
+Release 1.6's figures are from the release run at aa4bcdb (sign-off
+reports and step logs), except the tile insertion from `make
+arrival-det_tile` on a build of the same tile. Release 1.5's are from its
+release run:
 
 | figure | release 1.5 | release 1.6 |
 |---|---|---|
 | tile insertion SS/TT/FF, no driver | 200.0/146.8/116.4 ps (natural) | 225.5/165.0/130.9 ps |
 | block insertion SS/TT/FF (balance check) | 447.5/338.2/276.4 ps | 451.9/344.3/284.0 ps |
-| group offsets from the tiles, SS | -8.5 to +6.3 ps | -14.0 to +6.3 ps |
+| group offsets from the tiles, SS | -8.5 to +6.3 ps | -14.0 (top), -13.9 (ECO) to +6.3 ps |
 | group offsets, TT | -5.4 to +7.8 ps | -11.2 to +0.2 ps |
 | group offsets, FF | -2.9 to +9.7 ps | -8.6 to -2.7 ps |
-| tile sign-off setup/hold | +12.1/+7.4 ps | +10.0/+7.6 ps (first release run) |
-| top sign-off setup/hold | +20.0/+6.1 ps | +6.3/+3.4 ps, with the widened port budgets (first release run) |
-| ECO sign-off setup/hold | +16.9/+6.1 ps | +6.3/+3.4 ps (slack check alone) |
-| flat timing setup/hold, top and ECO | +4.9/+2.8 ps (old reference) | +3.4/+3.1 ps |
-| tile power | 14.142 mW | 13.986 mW (first release run) |
-| block power as sign-off counts it | 275.88 mW | 274.12 mW (first release run) |
+| tile sign-off setup/hold | +12.1/+7.4 ps | +10.0/+7.6 ps |
+| top and ECO sign-off setup/hold | +20.0/+6.1 and +16.9/+6.1 ps | +6.3/+3.4 ps at both, with the widened port budgets |
+| flat timing setup/hold, top and ECO | +4.9/+2.8 ps (old reference) | +3.4/+3.1 ps at both |
+| tile power | 14.142 mW | 13.986 mW |
+| block power as sign-off counts it | 275.88 mW | 274.12 mW |
 | continuous integration | 24 of 24, 2,051 s | 30 of 30 on a clean clone of 48fe372, 1,751 s in its steps, empty `HOME` |
 
 The power levers, each judged before the gates on the balanced top of
@@ -140,7 +143,7 @@ check of both RTL versions, the midreset check, the collector's τ floor
 unit test, equivalence of the ECO's netlist with the patched RTL, the
 floorplan, pin and abstract checks and the SLVT share: 22 steps, none
 failed. `make handoff` in the same checkout then read back every view of the ECO's top
-and the tile, 11 of 11 in 281 s, with no document written again after the run. Hand-off goes on from this routed layout.
+and the tile, 11 of 11 in 281 s, with no document written again after the run.
 
 The power goal was missed after the plan's three levers and one more
 attempt, each measured with sign-off's power check on the routed tile:
@@ -184,8 +187,8 @@ on a pin that has moved, been added or gone.
 
 ## Targets and measured results
 
-"Release run" is the `make signoff` run of release 1.5 above, at commit
-f1a54b3; its figures come from the three sign-off reports
+"Release run" is the `make signoff` run of release 1.6 above, at commit
+aa4bcdb; its figures come from the three sign-off reports
 (`build/signoff/*/report.json`) and the step logs in `build/signoff-steps`.
 Slacks are the worst over modes and corners. "ECO" is the level
 `vaasa_det_eco`, the top that is handed off. [runs/](runs/README.rst) keeps
@@ -193,119 +196,114 @@ the records.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| tile power on the workload (TT) | release 1.5 goal: at most 13.27 mW, 10% under release 1.4 | 14.142 mW (release 1.4: 14.752), goal missed and listed in `signoff/pending` | f1a54b3, release run (tile `goals`) |
-| block power on the workload (TT) | none stated | as sign-off counts it 275.88 mW, by the specification's method 174.65 mW | f1a54b3, release run, `make block-power` |
-| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails on exactly the 256 words of group 0 against the regenerated cases, the patched RTL passes; unit bench of the collector: 1,024 words, 139 with τ = 0, all fields right | f1a54b3, release run (`eco-midreset`, `eco-floor`) |
-| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | f1a54b3, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
-| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 22 nets rerouted | f1a54b3, release run (ECO `frozen`, `goals`) |
-| ECO keeps ports, pins, pin order, outline, placement and clock tree of the top it starts from | no change | 0 changes in each against the top of the same build; the ECO's abstract LEF equal to the top's | f1a54b3, release run (ECO `frozen`, `floorplan-vaasa_det_eco`) |
-| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | f1a54b3, release run (bench) |
-| soft words against the model | all equal | all equal in 11 of 11 bench runs on the RTL, and on the synthesized and final netlists, at every level (the ECO against the regenerated cases) | f1a54b3, release run (bench, gatesim) |
-| register-file read ports | every port selects among all 32 entries, read in one cycle | all 32 at L = 2, 3 and 4; unit-level run 3 of 3, each lane given 2,024 to 3,103 addresses outside its own layers | 1c10c8e, `make regfile` |
-| scan reach of the lane read ports | every port's address register on a scan chain, every entry selectable | 20 lane address flops on the chains; scan capture loads all 32 entries into each of the 4 lanes from addresses outside its layers, 256 of 256 reads | f1a54b3, release run (`scan-capture`) |
-| top pins | each at a fixed place, kept from release to release | 257 of 257 routed pins of both tops equal to the table in the integration notes; the check fails on a pin moved by one track | f1a54b3, release run (`floorplan-vaasa_det`, `floorplan-vaasa_det_eco`) |
-| port registers at their pins | placed at their pins | the 181 registers behind the stream ports 3.0 to 10.7 µm from their pins (check limit 15 µm) | f1a54b3, release run (`floorplan-vaasa_det_eco`) |
-| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.79% and 99.35% | f1a54b3, release run |
-| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 29 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | f1a54b3, release run |
-| lanes per tile | 2 to 4 | 4 | 44a5e08, `make lane-counts` |
-| tile cells | plan: about 8,000 in the register file | 30,860 synthesized (register file 4,167), 35,333 placed | f1a54b3, release run |
-| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,253 synthesized, 20,111 placed; ECO 8,268 synthesized from the patched RTL, 20,116 placed | f1a54b3, release run |
-| block cells | plan: 325,000 | 302,780 placed (8 × 35,333 + 20,116) | f1a54b3, release run |
-| sign-off | SIGNOFF PASS | OPEN at all three levels, only for the tile's power goal: tile 27 passed, top 29, ECO 30 | f1a54b3, release run |
-| tile setup and hold slack | at least 0 | +12.1 ps, +7.4 ps | f1a54b3, release run |
-| top setup and hold slack | at least 0 | top +20.0 ps, +6.1 ps; ECO +16.9 ps, +6.1 ps | f1a54b3, release run |
-| flat timing, top with eight tiles | at least 0 | top: setup +4.9 ps (func SS), hold +2.8 ps (FF); ECO: +4.9 ps, +3.1 ps | f1a54b3, release run (`flat-timing`, `flat-timing-eco`) |
-| port skew about the mean arrival, func SS | at most 35.45 ps | tile 11.3 ps, top 21.6 ps, ECO 21.6 ps | f1a54b3, release run |
-| clock slew at TT | at most 60 ps | tile 38.9 ps, top 30.1 ps, ECO 30.1 ps | f1a54b3, release run |
-| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), core 1.37 : 1, 63.2% | f1a54b3, release run |
-| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm (123,526.5 µm²), 1.96 : 1, channels 12.0 µm | f1a54b3, release run |
-| SLVT share | at most 32% at each level | tile 11.49% of 35,333 cells, top 18.49% of 20,111, ECO 18.51% of 20,116 | f1a54b3, release run (`scripts/slvt_share`) |
-| tile static IR drop | at most 0.5% | 0.13% VDD, 0.13% VSS | f1a54b3, release run |
-| top static IR drop | at most 2.5% | top 1.43% VDD, 1.21% VSS; ECO 1.43% VDD, 1.21% VSS | f1a54b3, release run |
-| continuous integration | green, near 30 minutes | 24 of 24 steps, 2,051 s beside the release run; 23 of 23 at 3689005, before the slicer bench | 58f3fd0, `.ci/run` with an empty `HOME` |
+| tile power on the workload (TT) | release 1.5 goal: at most 13.27 mW, 10% under release 1.4 | 13.986 mW (release 1.5: 14.142, release 1.4: 14.752), goal missed and listed in `signoff/pending` | aa4bcdb, release run (tile `goals`) |
+| clock gates | a clock gate on every register bank | the tile's pin register banks and the top's scan pipeline stages gated; `make pin-gates` passes and fails on each of six copies with one bank or the pipeline on the free clock | aa4bcdb, release run (`pin-gates`) |
+| tile and block clock insertion | published budgets, tile 225/165/131 ps and block 452/346/286 ps at SS/TT/FF, ±5 ps | tile 225.5/165.0/130.9 ps, block 451.9/344.3/284.0 ps, every register group within its target | 0c0b936 build (`make arrival-det_tile`); aa4bcdb, release run (`balance-check`, `balance-check-eco`) |
+| block power on the workload (TT) | none stated | as sign-off counts it 274.12 mW, by the specification's method 172.88 mW | aa4bcdb, release run, `make block-power` |
+| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails against the regenerated cases, the patched RTL passes; unit bench of the collector passes | aa4bcdb, release run (`eco-midreset`, `eco-floor`) |
+| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | aa4bcdb, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
+| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 21 nets rerouted | aa4bcdb, release run (ECO `goals`) |
+| ECO keeps ports, pins, pin order, outline, placement and clock tree of the top it starts from | no change | 0 changes in each (ECO `frozen`) | aa4bcdb, release run |
+| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | aa4bcdb, release run (bench) |
+| soft words against the model | all equal | all equal in every bench run on the RTL and on the synthesized and final netlists, at every level (`bench`, `gatesim`) | aa4bcdb, release run |
+| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.39% and 99.35% | aa4bcdb, release run |
+| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 30 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | aa4bcdb, release run |
+| tile cells | plan: about 8,000 in the register file | 30,865 synthesized, 35,786 placed | aa4bcdb, release run |
+| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,343 synthesized, 18,972 placed; ECO 8,355 synthesized from the patched RTL, 18,977 placed | aa4bcdb, release run |
+| block cells | plan: 325,000 | 305,265 placed (8 × 35,786 + 18,977) | aa4bcdb, release run |
+| sign-off | SIGNOFF PASS | OPEN at all three levels, only for the tile's power goal: tile 27 passed, top 29, ECO 30 | aa4bcdb, release run |
+| tile setup and hold slack | at least 0 | +10.0 ps, +7.6 ps | aa4bcdb, release run |
+| top setup and hold slack | at least 0 | top +6.3 ps, +3.4 ps; ECO the same | aa4bcdb, release run |
+| flat timing, top with eight tiles | at least 0 | top and ECO: setup +3.4 ps (func SS), hold +3.1 ps (FF) | aa4bcdb, release run (`flat-timing`, `flat-timing-eco`) |
+| port skew about the mean arrival | at most 35.45 ps | tile 17.7 ps, top and ECO 32.2 ps | aa4bcdb, release run |
+| clock slew at TT | at most 60 ps | tile 39.6 ps, top and ECO 39.6 ps | aa4bcdb, release run |
+| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), 63.4% | aa4bcdb, release run |
+| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm, unchanged | aa4bcdb, release run |
+| SLVT share | at most 32% at each level | tile 8.38% of 35,786 cells, top 17.69% of 18,972, ECO 17.71% of 18,977 | aa4bcdb, release run (`scripts/slvt_share`) |
+| tile static IR drop | at most 0.5% | 0.13% VDD, 0.13% VSS | aa4bcdb, release run |
+| top static IR drop | at most 2.5% | top and ECO 1.36% VDD, 1.21% VSS | aa4bcdb, release run |
+| continuous integration | green, near 30 minutes | 30 of 30 steps on a clean clone of 48fe372, 1,751 s in its steps | 48fe372, `.ci/run` with an empty `HOME` |
 
 The SRAMs have a typical timing view only, so their paths carry a 10%
 derate, and their power and the IR figures that include it are estimates.
 
-## What moved from release 1.4
+## What moved from release 1.5
 
-Figures of release 1.4 are from its release run (commit f964707), those of
-release 1.5 from the release run above. Top-level rows give the ECO's top,
+Figures of release 1.5 are from its release run (commit f1a54b3), those of
+release 1.6 from the release run above. Top-level rows give the ECO's top,
 which is the one handed off.
 
-| figure | release 1.4 | release 1.5 |
+| figure | release 1.5 | release 1.6 |
 |---|---|---|
-| tile power on the workload | 14.752 mW | 14.142 mW |
-| tile clock power (sign-off's clock figure) | 2.828 mW | 2.304 mW |
-| tile internal, switching, leakage power | 8.832, 5.838, 0.082 mW | 8.435, 5.627, 0.080 mW |
-| block power, as sign-off counts it | 280.72 mW | 275.88 mW |
-| block power, by the specification's method | 179.48 mW | 174.65 mW |
-| tile placed cells | 36,256 | 35,333 |
-| tile setup and hold at sign-off | +26.8 ps, +8.4 ps | +12.1 ps, +7.4 ps |
-| tile mean clock arrival SS / TT / FF | 195.0 / 143.0 / 113.9 ps | 213.3 / 155.5 / 122.3 ps |
-| tile port skew (func SS), clock slew (TT) | 5.7 ps, 30.2 ps | 11.3 ps, 38.9 ps |
-| tile wire | 161,559 µm | 158,371 µm |
-| top placed cells | 18,996 | 20,116 |
-| top setup and hold at sign-off | +22.2 ps, +5.4 ps | +16.9 ps, +6.1 ps |
-| flat timing setup and hold | +17.6 ps, +8.0 ps | +4.9 ps, +3.1 ps |
-| top mean clock arrival SS / TT / FF | 408.5 / 307.9 / 251.8 ps | 445.7 / 337.7 / 276.6 ps |
-| top port skew (func SS) | 22.0 ps | 21.6 ps |
-| top IR drop VDD / VSS | 1.36% / 1.21% | 1.43% / 1.21% |
-| pins, outline | as placed in release 1.3 | unchanged (257 of 257 pins equal to the table) |
+| tile power on the workload | 14.142 mW | 13.986 mW |
+| tile clock power (sign-off's clock figure) | 2.304 mW | 2.268 mW |
+| tile internal, switching, leakage power | 8.435, 5.627, 0.080 mW | 8.279, 5.636, 0.071 mW |
+| block power, as sign-off counts it | 275.88 mW | 274.12 mW |
+| block power, by the specification's method | 174.65 mW | 172.88 mW |
+| top's own cells' power | 9.51 mW | 8.99 mW |
+| tile placed cells | 35,333 | 35,786 |
+| tile setup and hold at sign-off | +12.1 ps, +7.4 ps | +10.0 ps, +7.6 ps |
+| tile mean clock arrival SS / TT / FF, with the driver | 213.3 / 155.5 / 122.3 ps | 227.9 / 166.9 / 132.4 ps |
+| tile port skew (func SS), clock slew (TT) | 11.3 ps, 38.9 ps | 17.7 ps, 39.6 ps |
+| tile wire | 158,371 µm | 162,696 µm |
+| top placed cells | 20,116 | 18,977 |
+| top setup and hold at sign-off | +16.9 ps, +6.1 ps | +6.3 ps, +3.4 ps |
+| flat timing setup and hold | +4.9 ps, +3.1 ps | +3.4 ps, +3.1 ps |
+| top mean clock arrival SS / TT / FF | 445.7 / 337.7 / 276.6 ps | 452.8 / 346.1 / 286.2 ps |
+| top port skew | 21.6 ps | 32.2 ps |
+| top IR drop VDD / VSS | 1.43% / 1.21% | 1.36% / 1.21% |
+| pins, outline | as placed in release 1.3 | unchanged |
 
-The tile's tree has 407 buffers with a BUFx10 root and BUFx4, BUFx5 and
-BUFx8 below it, in place of 518, and the recovery stage took 312 hold and
-repair buffers out after routing. The top's clock arrivals grew with the
-tile's insertion, and its tree and hold repair were built again around the
-new views. The ECO's top has 1,120 more placed cells, and the top's
-routed DEF holds 3,063 hold buffers; where the extra ones were added was
-not traced. On the first build on the new tile the ECO kept only +0.07 ps
-of setup, until the route stage gave the input port paths' hold buffers
-the faster Vt flavour ([runs/top.rst](runs/top.rst)).
+The tile's port registers took 0.578 mW in release 1.5's tree D and
+0.449 mW behind their gates. The top's setup margin sits at the observation
+input ports, whose hold padding at FF the trim now leaves where the hold
+repair put it ([runs/gates.rst](runs/gates.rst)).
 
 ## What is closed and what is open
 
-Closed in this release: the tile's power down by 0.61 mW (4.1%) with
-every timing limit met at both levels and in flat timing; a recovery stage
-after routing that keeps the pre-route margins; the release 1.3 layout
-digests retired from CI and `make signoff`; flat timing of both tops in
-CI; the block's power given both ways; a unit bench of the slicer's sum
-(`make slicer-sum`) that catches the tile mutant that sign-off's run left
-alive.
+Closed in this release: clock insertion built to published budgets at both
+levels and checked by the balance check in CI and `make signoff`; clock
+gates on the tile's pin register banks and on the top's scan pipeline
+stages, with unit benches that fail on each bank left on the free clock;
+a group trim that brings the top's register groups within their target;
+eight corrections to the specification, the interface description and the
+integration notes.
 
 Open, with the reason for each:
 
-- The tile's power goal of 13.27 mW is missed at 14.142 mW and listed in
-  `signoff/pending`, so no level is SIGNOFF PASS. 5.8 mW of the tile is
-  in its 6,163 registers, which the RTL fixes. Smaller trees saved up to
-  0.2 mW more but moved the top's clock balance against the tiles by 8 to
-  26 ps and failed flat timing. The recovery stage finds little slack
-  above its margins, and activity-weighted placement (0.51 mW on release
-  1.4's tree) stalled global placement in clean builds, for a cause not
-  found ([runs/power.rst](runs/power.rst), [runs/wire.rst](runs/wire.rst)).
-- The recovery stage spends margin for little power: the tile's setup at
-  sign-off fell from +29.4 ps (tree D alone) to +12.1 ps for 0.05 mW.
-- Flat timing's hold margin is +2.8 ps (top) and +3.1 ps (ECO) at FF, on the channel input port
-  registers, because flat timing's reference counts the tiles' registers,
-  which the top's tree clocks 6.9 ps before its own. The flow does not aim
-  at that balance; it is a measured side effect of the SRAM taps.
-- The top's port skew figure over both modes is 37.1 ps in shift, where
-  the limit is 500 ps; in func at SS it is 21.6 ps against 35.45 ps.
-- Sign-off's mutant run of the tile left the slicer's sum_a[0] stuck at 1
-  undecided (29 of 30). The locked bench cannot see it, since the denoiser
-  takes bits 19 to 8 of a total whose bit 0 always equals sum_a[0]; the
-  slicer's unit bench catches it. Three control mutants of the tile (91,
-  95, 96) still survive; the bench's bound checkers catch them in the
-  project's own runs ([doc/verification.rst](doc/verification.rst)).
-- The top's own chains 32 to 35 begin and end up to 129 µm from their scan
-  pins, which follow the tile chains at the south end of the spine.
-- The scan capture run checks the lane read ports at L = 4 only, and no
-  ATPG was run, so the block's stuck-at coverage is not measured.
+- The tile's power goal of 13.27 mW is missed at 13.986 mW and listed in
+  `signoff/pending`, so no level is SIGNOFF PASS. 5.7 mW of the tile is
+  in its 6,163 registers, which the RTL fixes. The levers that met the
+  tile's own checks before the gates (tree B 13.758, slack for power
+  13.873, activity weights 13.917 mW) each failed on the rebuilt top and
+  were not judged again on the gated tile ([runs/power.rst](runs/power.rst),
+  [runs/clock.rst](runs/clock.rst)).
+- The top's setup margin is +6.3 ps, at the observation input ports. Sign-off
+  credits no common clock path for an input delay that names a reference
+  pin, so those paths pay about 10% of the insertion on each side, and
+  their margin moved by up to 14 ps between the top trim variants
+  ([runs/gates.rst](runs/gates.rst)).
+- The soft group lies 14.0 ps before the tiles at SS, against a target of
+  15 ps; flat timing's hold margin is +3.1 ps at FF.
+- The scan pipeline stages now hold in the capture cycle. No ATPG was run,
+  so the block's stuck-at coverage is not measured, and the scan capture run
+  checks the lane read ports at L = 4 only.
+- Sign-off's mutant run of the tile caught 17 of 20 control mutants. The
+  three survivors (91, 95, 96) and the slicer's sum_a[0] are caught by the
+  project's unit benches ([doc/verification.rst](doc/verification.rst)).
 - The router adds its cures against crosstalk on the top's global routes.
   Sign-off does not analyse crosstalk, so they are kept
   ([runs/closure.rst](runs/closure.rst)).
 - Sign-off's DRC runs its deck on a sample of windows, and the kit has no
-  device-level LVS deck. The SRAMs are empty cells in the GDS.
+  device-level LVS deck. The SRAMs are empty cells in the GDS and have a
+  typical timing view only.
+- `make handoff` reads back 10 of 11 views. The top's netlist with the
+  func constraints leaves 128 endpoints unconstrained (`scan_out[0]` among
+  them): the scan pipeline's registers get no clock in func, since their
+  gates open on scan_en alone. Sign-off's `constrained` check passed on the
+  same constraints; the func constraints need an exception with its reason
+  for these registers, and the top's sign-off a new run
+  ([runs/release.rst](runs/release.rst)).
 - The hand-off constraints name one reference register of the routed top
   for the port budgets, so they fit only this netlist. The top's typical
   SPEF is delivered but read by no check.
