@@ -25,7 +25,7 @@ functional output changes. The tile, the top and the τ floor ECO were laid
 out again from synthesis. The τ floor ECO's patches in `eco/` apply to the
 new top unchanged, so no ECO or metal-change script has gone out of use.
 
-**Release 1.6 is signed off as far as the open power goal allows.** One
+**Release 1.6 is not signed off.** One
 `make signoff` on a clean checkout of commit aa4bcdb, with an empty
 `build/`, ends SIGNOFF OPEN at all three levels, and the open item is the
 same at each: the tile's power goal of 13.27 mW, which the tile misses at
