@@ -1,6 +1,6 @@
 # Top netlist with its hand-off constraints of one mode, in sta: links with
-# no unresolved cell, leaves no endpoint unconstrained, and times as the
-# source constraints did on the routed top.
+# no unresolved cell, leaves no endpoint unconstrained that can change in
+# the mode, and times as the source constraints did on the routed top.
 
 set mode $::env(READBACK_MODE)
 set handoff $::env(HANDOFF_DIR)
@@ -68,28 +68,111 @@ fail_on_error "vaasa_det_$mode.sdc" {read_sdc $handoff/vaasa_det/vaasa_det_$mode
 # check_setup also lists an endpoint that only a set_max_delay from an
 # unclocked port reaches (the reset synchronizer's first stage), so an
 # endpoint counts as unconstrained only where it has no finite slack.
+#
+# It also lists the endpoints that are static in the mode: the mode's case
+# analysis holds the clock pin of the register that captures them, or of
+# every register that can launch their data, at a constant, so no path to
+# them is ever exercised. They count apart, each found from the netlist and
+# the case analysis alone, and the result names how many there are. Any
+# other unconstrained endpoint fails. Only the scan pipeline may be static,
+# and only in func, where scan_en is held low and closes its clock gates
+# (integration notes, section Scan): its registers, the tiles' scan inputs
+# that it drives and the scan outputs. A static endpoint anywhere else
+# means a functional clock that the constraints stop, and fails.
+set static_allowed [dict create func {
+  {^scan_out\[\d+\]$}
+  {^u_tile_\d+/scan_in\[\d+\]$}
+  {^u_scan_(in|out)_pipe\.near_(source|sink)_q\[\d+\]\S*/D$}
+} shift {}]
+proc held_register {instance} {
+  set clocks [get_pins -quiet -of_objects $instance -filter "is_register_clock==1"]
+  if {![llength $clocks]} {
+    return 0
+  }
+  foreach clock $clocks {
+    if {[sta::pin_sim_logic_value $clock] ni {0 1}} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc static_endpoint {endpoint is_port} {
+  if {!$is_port && [held_register [get_cells -of_objects $endpoint]]} {
+    return 1
+  }
+  set starts [get_fanin -to $endpoint -startpoints_only -flat]
+  if {![llength $starts]} {
+    return 0
+  }
+  foreach start $starts {
+    if {[get_property $start is_port] || ![held_register [get_cells -of_objects $start]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 sta::with_output_to_variable report {check_setup -verbose -unconstrained_endpoints -no_clock \
   -multiple_clock -loops -generated_clocks}
 set unconstrained {}
+set static {}
+set misplaced {}
 set other {}
-foreach line [split [string trim $report] \n] {
-  if {[regexp {^\s*Warning: There (is|are) \d+ unconstrained endpoints?\.} $line]} continue
-  if {[regexp {^\s+(\S+)$} $line -> name]} {
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-    set slack [expr {$pin eq "" ? "INF" : [get_property $pin slack_max]}]
-    if {![string is double -strict $slack] || abs($slack) > 1e20} {
-      lappend unconstrained $name
+set lines [split [string trim $report] \n]
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[string trim $line] eq ""} continue
+  if {[regexp {^\s*Warning: There (is|are) \d+ unconstrained endpoints?\.} $line]} {
+    for {incr index} {$index < [llength $lines] && [regexp {^\s+(\S+)$} [lindex $lines $index] -> name]} {incr index} {
+      # A register's name holds brackets that the pattern must escape; a
+      # bus port's or a macro's bus pin is found by its plain name.
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+      }
+      set is_port 0
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+        set is_port 1
+      }
+      if {$pin eq ""} {
+        lappend unconstrained "$name (not found)"
+        continue
+      }
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && abs($slack) < 1e20} continue
+      if {[static_endpoint $pin $is_port]} {
+        lappend static $name
+        puts "static in $mode: $name"
+        set allowed 0
+        foreach pattern [dict get $static_allowed $mode] {
+          if {[regexp $pattern $name]} {
+            set allowed 1
+          }
+        }
+        if {!$allowed} {
+          lappend misplaced $name
+        }
+      } else {
+        lappend unconstrained $name
+      }
     }
-  } elseif {[string trim $line] ne ""} {
+    incr index -1
+  } else {
     lappend other [string trim $line]
   }
 }
 if {[llength $unconstrained]} {
   lappend faults "[llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 2]"
 }
+if {[llength $misplaced]} {
+  lappend faults "[llength $misplaced] endpoints static in $mode outside the scan pipeline, such as [lrange $misplaced 0 2]"
+}
 if {[llength $other]} {
   lappend faults "check_setup: [lrange $other 0 2]"
 }
+set static_text [expr {[llength $static] ? "[llength $static] static in $mode, such as [lrange $static 0 1]" : "none static"}]
 
 # Slacks against the source constraints on the routed top
 set reader [open $::env(SOURCE_SLACKS)]
@@ -111,4 +194,4 @@ set cells [llength [get_cells *]]
 if {[llength $faults]} {
   result FAIL [join $faults {; }]
 }
-result PASS "$cells instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint, [join $figures {, }] (source within $tolerance ps)"
+result PASS "$cells instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint that can change ($static_text), [join $figures {, }] (source within $tolerance ps)"
