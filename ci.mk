@@ -68,15 +68,16 @@ ci:
 
 # Release sign-off: the tile and the top rebuilt to GDS, the ECO on that
 # top, the sign-off command on all three, then the project's own scripts on
-# the routed layouts. Every step runs even when an earlier one failed, each
-# prints one line, and the target fails at the end if any step did. Outside
-# CI, about three hours.
+# the routed layouts, and last the hand-off views with their readback.
+# Every step runs even when an earlier one failed, each prints one line,
+# and the target fails at the end if any step did. Outside CI, about three
+# hours.
 SIGNOFF_LOG := build/signoff-steps
 SIGNOFF_STEPS := build-det_tile signoff-det_tile build-vaasa_det signoff-vaasa_det \
 	build-vaasa_det_eco signoff-vaasa_det_eco flat-timing flat-timing-eco balance-check balance-check-eco \
 	scan-shift scan-shift-eco scan-capture xcheck eco-xcheck eco-midreset eco-floor slicer-sum \
 	sequencer-unit regfile-write residual-unit pin-gates equiv-vaasa_det_eco floorplan-det_tile floorplan-vaasa_det \
-	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco
+	floorplan-vaasa_det_eco slvt-det_tile slvt-vaasa_det slvt-vaasa_det_eco handoff
 
 .PHONY: signoff build-vaasa_det_eco $(SIGNOFF_STEPS)
 build-det_tile: gds-det_tile views-det_tile
