@@ -37,10 +37,10 @@ fixed figure from this release on. For the SoC this means:
 * the pins, the outline and the port budgets of section Ports and budgets
   stay as they are. The tile's views, and the top's netlist, SPEF and
   constraints, are new files and must replace release 1.5's together.
-* the scan pipeline's registers have no clock under the func
-  constraints, so scan_out and the paths into those registers are untimed
-  in func, and the hand-off's readback of the func constraints fails on
-  them (128 endpoints). They are timed in shift.
+* the scan pipeline's registers take no clock under the func
+  constraints, so a timer's check of those constraints lists 128 of the
+  pipeline's endpoints as unconstrained. They are static in func and timed
+  in shift (section Scan).
 
 What changed in release 1.5
 ---------------------------
@@ -311,6 +311,15 @@ chains has a clock gate that scan_en opens, so the stages move in every
 shift cycle and hold in functional operation and in the capture cycle.
 Chains 32 to 35 hold the top's own flops.
 
+The func constraints hold scan_en low, which closes these gates, so no
+clock reaches the pipeline's 128 registers in func. A timer's check of the
+func constraints therefore lists 128 unconstrained endpoints: scan_out[0]
+to scan_out[31], the tiles' scan_in pins and the D pins of the 64
+second-stage registers. None of them can change in func: the data of each
+comes from, or is captured by, a register whose clock the case analysis
+stops. The shift constraints time all of them, and the readback of
+section Readback counts them apart.
+
 ===============  ==========================  =================
 chain            flops                       scan_in, scan_out
 ===============  ==========================  =================
@@ -463,9 +472,11 @@ vaasa_det GDS                      one top cell vaasa_det, outline and labels as
                                    8 det_tile, 6 + 4 + 8 SRAM instances, and the tile's
                                    layout merged (M1 shapes under det_tile)
 vaasa_det netlist, each mode       sta links the netlist with no cell lacking a Liberty
-                                   view, the mode's SDC leaves no endpoint unconstrained,
-                                   and the worst setup and hold slack at slow and fast
-                                   match the source constraints within 1 ps
+                                   view; the mode's SDC leaves no endpoint unconstrained
+                                   but those static in the mode (held by its case
+                                   analysis), which only the scan pipeline's may be, and
+                                   only in func; the worst setup and hold slack at slow
+                                   and fast match the source constraints within 1 ps
 pin tables, tile and top           the tables on this page equal the generator's output
                                    from the delivered DEF and LEF
 =================================  =======================================================

@@ -130,6 +130,14 @@ aa4bcdb  vaasa_det      release 1.6 run: OPEN    +6.3      0       +3.4 ps   0  
 aa4bcdb  vaasa_det_eco  release 1.6 run: OPEN    +6.3      0       +3.4 ps   0         0      2,713 µm²     ``release.rst``
                         (levels)
 aa4bcdb  both           flat timing, release     +3.4      0       +3.1 ps   n/a       n/a    n/a           ``release.rst``
+827a75f  det_tile       release 1.6 release      +10.0     0       +7.6 ps   0         0      5,501 µm²     ``release.rst``
+                        run: OPEN (power goal)
+827a75f  vaasa_det      release 1.6 release      +6.3      0       +3.4 ps   0         0      2,712 µm²     ``release.rst``
+                        run: OPEN (levels)
+827a75f  vaasa_det_eco  release 1.6 release      +6.3      0       +3.4 ps   0         0      2,713 µm²     ``release.rst``
+                        run: OPEN (levels);
+                        hand-off 11 of 11
+827a75f  both           flat timing, release     +3.4      0       +3.1 ps   n/a       n/a    n/a           ``release.rst``
 =======  =============  =======================  ========  ======  ========  ========  =====  ============  ==================
 
 The release rows' hold column is the worst over both modes and all

@@ -52,7 +52,8 @@ What each check read
   a session of its own.
 - The top's netlist with each mode's hand-off constraints
   (``scripts/readback_netlist.tcl``, sta): all 18,781 instances link with
-  no unresolved cell, no endpoint is unconstrained, and the worst setup and
+  no unresolved cell, no endpoint is unconstrained (from release 1.6: none
+  that can change in the mode), and the worst setup and
   hold at SS and FF, with the top's slow and fast SPEF and the tile's slow
   and fast Liberty, are within 1 ps of what the source constraints give on
   the routed top in the flow.
@@ -98,3 +99,49 @@ Release 1.1
 
 The pin tables of the integration notes were written from the same
 layouts before the run.
+
+Release 1.6
+-----------
+
+The first ``make handoff`` on the release 1.6 layouts (the release run's
+build of commit aa4bcdb) read back 10 of the 11 views and failed one::
+
+    FAIL  vaasa_det netlist and func constraints  128 unconstrained endpoints, such as {scan_out[0]} {scan_out[10]} {scan_out[11]}
+
+Release 1.6 gates the scan pipeline's two register stages at each end of
+the tile chains with clocks that scan_en alone opens. The func constraints
+hold scan_en low, and sta then finds the 32 pipeline gates' outputs
+constant at 0 and no clock at the pipeline's 128 registers. Listed one by
+one on that hand-off, the 128 endpoints are scan_out[0] to scan_out[31],
+the tiles' 32 scan_in pins, and the D pins of the 32 + 32 second-stage
+registers (``near_sink_q``) of the two pipelines. The first-stage
+registers' D pins are not listed, since a clocked arrival reaches them,
+from the scan input ports and from the tiles' scan outputs. Each endpoint is captured by, or fed only from, a
+register whose clock the case analysis stops, so none can change in func.
+The shift constraints time all of them.
+
+An exception cannot remove them from sta's list: a false path leaves an
+endpoint unconstrained, and a delay bound on paths that never run would
+be a figure with nothing behind it. The check now counts the endpoints that
+are static in the mode apart (commit b8425c9): those whose capturing
+register, or every register that launches their data, has its clock pin
+held at a constant by the mode's case analysis. It names their number,
+fails on a static endpoint outside the scan pipeline or in shift, and
+fails on any other unconstrained endpoint as before.
+
+On the same hand-off the new check gave::
+
+    PASS  vaasa_det netlist and func constraints  19003 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint that can change (128 static in func, such as {scan_out[0]} {scan_out[10]}), slow setup 7.3 hold 16.0 ps, fast setup 94.8 hold 3.8 ps (source within 1.0 ps)
+    PASS  vaasa_det netlist and shift constraints  19003 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint that can change (none static), slow setup 324.8 hold 16.0 ps, fast setup 339.1 hold 3.8 ps (source within 1.0 ps)
+
+and on two bad copies of the func constraints, made by hand for the test::
+
+    # the func SDC with one line added:
+    #   set_case_analysis 0 [get_pins {u_collect.g_column[0].u_data_gate.u_icg/ENA}]
+    FAIL  vaasa_det netlist and func constraints  48 endpoints static in func outside the scan pipeline, such as {u_collect.g_column[0].word_q[0]$_DFF_P_/SI} {u_collect.g_column[0].word_q[13]$_DFF_P_/SI} {u_collect.g_column[0].word_q[14]$_DFF_P_/SI}
+    # the func SDC without the two set_input_delay lines of obs_valid and obs_data:
+    FAIL  vaasa_det netlist and func constraints  65 unconstrained endpoints, such as {u_parser.in_data_q[0]$_DFF_P_/D} {u_parser.in_data_q[10]$_DFF_P_/D} {u_parser.in_data_q[11]$_DFF_P_/D}; slow: setup 21.35, hold 16.04 ps, where the source constraints gave 7.05 and 16.04; fast: setup 154.98, hold 3.80 ps, where the source constraints gave 94.77 and 3.80
+
+The func readback's slow setup (+7.3 ps) times the tiles as Liberty views;
+flat timing and sign-off give +6.3 ps on the ECO's top. From commit
+827a75f ``make handoff`` is the last step of ``make signoff``.

@@ -37,8 +37,8 @@ figure, none, and wrote 162.23 mW, so it was not used.
 
 A second run on a clean clone of aa4bcdb followed.
 
-Release run
------------
+Second run
+----------
 
 The second ``make signoff`` ran on a clean clone of commit aa4bcdb, with
 ``build/`` an empty folder, on the four-thread setting::
@@ -131,13 +131,72 @@ its netlist with the shift constraints (19,003 instances linked, within
     FAIL  vaasa_det netlist and func constraints  128 unconstrained endpoints, such as {scan_out[0]} {scan_out[10]} {scan_out[11]}
 
 The scan pipeline's registers, whose gates open on scan_en alone, get no
-clock under the func constraints' case analysis, so the paths into and out
-of them, scan_out among them, are left untimed in that mode. Sign-off's
+clock under the func constraints' case analysis. Sign-off's
 ``constrained`` check passed on the same constraints; the readback's own
-check does not accept them. The endpoints were not traced one by one. The
-hand-off's func constraints need an exception with its reason for these
-registers, and the top's sign-off must run again on it; this release does
-not have it.
+check did not accept them. Traced afterwards on the same hand-off, the 128
+endpoints are the pipeline's: scan_out[0] to scan_out[31], the tiles' 32
+scan_in pins and the D pins of the 64 second-stage registers, each static
+in func and timed in shift. The readback now counts endpoints that the
+mode's case analysis holds static apart, and fails on any other and on a
+static one outside the scan pipeline (commit b8425c9, ``handoff.rst``,
+section Release 1.6). ``make handoff`` became the last step of ``make
+signoff`` (commit 827a75f), and a third run followed.
+
+Release run
+-----------
+
+The third ``make signoff`` ran on a clean clone of commit 827a75f, with
+``build/`` an empty folder, on the four-thread setting::
+
+    PASS  build-det_tile  161 s
+    PASS  signoff-det_tile  1719 s  SIGNOFF OPEN
+    PASS  build-vaasa_det  147 s
+    PASS  signoff-vaasa_det  3717 s  SIGNOFF OPEN
+    PASS  build-vaasa_det_eco  49 s
+    PASS  signoff-vaasa_det_eco  3270 s  SIGNOFF OPEN
+    PASS  flat-timing  34 s
+    PASS  flat-timing-eco  42 s
+    PASS  balance-check  36 s
+    PASS  balance-check-eco  41 s
+    PASS  scan-shift  261 s
+    PASS  scan-shift-eco  281 s
+    PASS  scan-capture  10 s
+    PASS  xcheck  0 s
+    PASS  eco-xcheck  8 s
+    PASS  eco-midreset  56 s
+    PASS  eco-floor  6 s
+    PASS  slicer-sum  0 s
+    PASS  sequencer-unit  1 s
+    PASS  regfile-write  0 s
+    PASS  residual-unit  0 s
+    PASS  pin-gates  1 s
+    PASS  equiv-vaasa_det_eco  7 s
+    PASS  floorplan-det_tile  3 s
+    PASS  floorplan-vaasa_det  13 s
+    PASS  floorplan-vaasa_det_eco  37 s
+    PASS  slvt-det_tile  1 s
+    PASS  slvt-vaasa_det  1 s
+    PASS  slvt-vaasa_det_eco  4 s
+    PASS  handoff  170 s
+    30 passed, 0 failed
+
+The steps took 10,076 s in all (2 h 48 min), and ``make`` exited 0. The
+tile's and the ECO's routed DEF files have the same digests as the second
+run's (bb9b9ee8… and 461ffe17…). Every figure of the three sign-off
+reports equals the second run's but the RTL simulation's time, and so do
+the logs of the flat timing, balance, scan shift and capture, floorplan,
+pin-gates and SLVT steps apart from their times. The table of the second
+run above therefore holds for this one, and ``make block-power`` in this
+checkout gives the same 274.12 and 172.88 mW. ``runs/signoff/release-1.6.txt``
+holds each level's verdict lines and the readback.
+
+The hand-off read back 11 of 11 views. The two lines that changed::
+
+    PASS  vaasa_det netlist and func constraints  19003 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint that can change (128 static in func, such as {scan_out[0]} {scan_out[10]}), slow setup 7.3 hold 16.0 ps, fast setup 94.8 hold 3.8 ps (source within 1.0 ps)
+    PASS  vaasa_det netlist and shift constraints  19003 instances linked (8 det_tile, 18 SRAMs), no unconstrained endpoint that can change (none static), slow setup 324.8 hold 16.0 ps, fast setup 339.1 hold 3.8 ps (source within 1.0 ps)
+
+Continuous integration passed 30 of 30 steps on a clean clone of the same
+commit with an empty ``HOME``, 1,758 s in its steps.
 
 Not checked
 -----------

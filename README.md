@@ -26,18 +26,21 @@ out again from synthesis. The τ floor ECO's patches in `eco/` apply to the
 new top unchanged, so no ECO or metal-change script has gone out of use.
 
 **Release 1.6 is not signed off.** One
-`make signoff` on a clean checkout of commit aa4bcdb, with an empty
+`make signoff` on a clean checkout of commit 827a75f, with an empty
 `build/`, ends SIGNOFF OPEN at all three levels, and the open item is the
 same at each: the tile's power goal of 13.27 mW, which the tile misses at
 13.986 mW and which `signoff/pending` lists. `det_tile` passed its other
 27 checks, `vaasa_det` 29 and `vaasa_det_eco` 30, where `levels` carries
-the tile's open goal up. No step of the run failed
-([runs/release.rst](runs/release.rst)). A first run at 5dd793f had failed
-`record` at the top on its power alone, 274.12 mW against release 1.4's
-row of 280.72 mW, and was stopped; the power rows were then renewed.
-`make handoff` on the release run's layouts read back 10 of 11 views and
-failed on the top's func constraints, which leave the scan pipeline's
-registers untimed (see the open items below).
+the tile's open goal up. All 30 steps passed, the last of them `make
+handoff`, which read back 11 of 11 views ([runs/release.rst](runs/release.rst)).
+The run at aa4bcdb before it had given the same layouts and figures, but
+its hand-off failed the top's netlist with the func constraints on 128
+unconstrained endpoints: the scan pipeline's, whose clocks scan_en stops in
+func. The readback now counts such endpoints apart and fails on any other
+([runs/handoff.rst](runs/handoff.rst), section Release 1.6). A first run
+at 5dd793f had failed `record` at the top on its power alone, 274.12 mW
+against release 1.4's row of 280.72 mW, and was stopped; the power rows
+were then renewed.
 
 What is in the flow:
 
@@ -73,7 +76,7 @@ What is in the flow:
   its mutant; mutant 91 shows only with products two cycles behind the
   residual word, which the tile never gives.
 
-Release 1.6's figures are from the release run at aa4bcdb (sign-off
+Release 1.6's figures are from the release run at 827a75f (sign-off
 reports and step logs), except the tile insertion from `make
 arrival-det_tile` on a build of the same tile. Release 1.5's are from its
 release run:
@@ -90,7 +93,7 @@ release run:
 | flat timing setup/hold, top and ECO | +4.9/+2.8 ps (old reference) | +3.4/+3.1 ps at both |
 | tile power | 14.142 mW | 13.986 mW |
 | block power as sign-off counts it | 275.88 mW | 274.12 mW |
-| continuous integration | 24 of 24, 2,051 s | 30 of 30 on a clean clone of 48fe372, 1,751 s in its steps, empty `HOME` |
+| continuous integration | 24 of 24, 2,051 s | 30 of 30 on a clean clone of 827a75f, 1,758 s in its steps, empty `HOME` |
 
 The power levers, each judged before the gates on the balanced top of
 commit b8de1de (`runs/power.rst`, `runs/recover.rst`, `runs/wire.rst`):
@@ -188,7 +191,7 @@ on a pin that has moved, been added or gone.
 ## Targets and measured results
 
 "Release run" is the `make signoff` run of release 1.6 above, at commit
-aa4bcdb; its figures come from the three sign-off reports
+827a75f; its figures come from the three sign-off reports
 (`build/signoff/*/report.json`) and the step logs in `build/signoff-steps`.
 Slacks are the worst over modes and corners. "ECO" is the level
 `vaasa_det_eco`, the top that is handed off. [runs/](runs/README.rst) keeps
@@ -196,33 +199,34 @@ the records.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| tile power on the workload (TT) | release 1.5 goal: at most 13.27 mW, 10% under release 1.4 | 13.986 mW (release 1.5: 14.142, release 1.4: 14.752), goal missed and listed in `signoff/pending` | aa4bcdb, release run (tile `goals`) |
-| clock gates | a clock gate on every register bank | the tile's pin register banks and the top's scan pipeline stages gated; `make pin-gates` passes and fails on each of six copies with one bank or the pipeline on the free clock | aa4bcdb, release run (`pin-gates`) |
-| tile and block clock insertion | published budgets, tile 225/165/131 ps and block 452/346/286 ps at SS/TT/FF, ±5 ps | tile 225.5/165.0/130.9 ps, block 451.9/344.3/284.0 ps, every register group within its target | 0c0b936 build (`make arrival-det_tile`); aa4bcdb, release run (`balance-check`, `balance-check-eco`) |
-| block power on the workload (TT) | none stated | as sign-off counts it 274.12 mW, by the specification's method 172.88 mW | aa4bcdb, release run, `make block-power` |
-| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails against the regenerated cases, the patched RTL passes; unit bench of the collector passes | aa4bcdb, release run (`eco-midreset`, `eco-floor`) |
-| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | aa4bcdb, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
-| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 21 nets rerouted | aa4bcdb, release run (ECO `goals`) |
-| ECO keeps ports, pins, pin order, outline, placement and clock tree of the top it starts from | no change | 0 changes in each (ECO `frozen`) | aa4bcdb, release run |
-| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | aa4bcdb, release run (bench) |
-| soft words against the model | all equal | all equal in every bench run on the RTL and on the synthesized and final netlists, at every level (`bench`, `gatesim`) | aa4bcdb, release run |
-| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.39% and 99.35% | aa4bcdb, release run |
-| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 30 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | aa4bcdb, release run |
-| tile cells | plan: about 8,000 in the register file | 30,865 synthesized, 35,786 placed | aa4bcdb, release run |
-| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,343 synthesized, 18,972 placed; ECO 8,355 synthesized from the patched RTL, 18,977 placed | aa4bcdb, release run |
-| block cells | plan: 325,000 | 305,265 placed (8 × 35,786 + 18,977) | aa4bcdb, release run |
-| sign-off | SIGNOFF PASS | OPEN at all three levels, only for the tile's power goal: tile 27 passed, top 29, ECO 30 | aa4bcdb, release run |
-| tile setup and hold slack | at least 0 | +10.0 ps, +7.6 ps | aa4bcdb, release run |
-| top setup and hold slack | at least 0 | top +6.3 ps, +3.4 ps; ECO the same | aa4bcdb, release run |
-| flat timing, top with eight tiles | at least 0 | top and ECO: setup +3.4 ps (func SS), hold +3.1 ps (FF) | aa4bcdb, release run (`flat-timing`, `flat-timing-eco`) |
-| port skew about the mean arrival | at most 35.45 ps | tile 17.7 ps, top and ECO 32.2 ps | aa4bcdb, release run |
-| clock slew at TT | at most 60 ps | tile 39.6 ps, top and ECO 39.6 ps | aa4bcdb, release run |
-| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), 63.4% | aa4bcdb, release run |
-| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm, unchanged | aa4bcdb, release run |
-| SLVT share | at most 32% at each level | tile 8.38% of 35,786 cells, top 17.69% of 18,972, ECO 17.71% of 18,977 | aa4bcdb, release run (`scripts/slvt_share`) |
-| tile static IR drop | at most 0.5% | 0.13% VDD, 0.13% VSS | aa4bcdb, release run |
-| top static IR drop | at most 2.5% | top and ECO 1.36% VDD, 1.21% VSS | aa4bcdb, release run |
-| continuous integration | green, near 30 minutes | 30 of 30 steps on a clean clone of 48fe372, 1,751 s in its steps | 48fe372, `.ci/run` with an empty `HOME` |
+| tile power on the workload (TT) | release 1.5 goal: at most 13.27 mW, 10% under release 1.4 | 13.986 mW (release 1.5: 14.142, release 1.4: 14.752), goal missed and listed in `signoff/pending` | 827a75f, release run (tile `goals`) |
+| clock gates | a clock gate on every register bank | the tile's pin register banks and the top's scan pipeline stages gated; `make pin-gates` passes and fails on each of six copies with one bank or the pipeline on the free clock | 827a75f, release run (`pin-gates`) |
+| tile and block clock insertion | published budgets, tile 225/165/131 ps and block 452/346/286 ps at SS/TT/FF, ±5 ps | tile 225.5/165.0/130.9 ps, block 451.9/344.3/284.0 ps, every register group within its target | 0c0b936 build (`make arrival-det_tile`); 827a75f, release run (`balance-check`, `balance-check-eco`) |
+| block power on the workload (TT) | none stated | as sign-off counts it 274.12 mW, by the specification's method 172.88 mW | 827a75f, release run, `make block-power` |
+| τ field of the soft word | max(τ₅, 1) from release 1.4 | midreset: release 1.3's RTL fails against the regenerated cases, the patched RTL passes; unit bench of the collector passes | 827a75f, release run (`eco-midreset`, `eco-floor`) |
+| ECO netlist against the patched RTL | equal | equivalent (own proof and sign-off's `equiv` and `rtl`) | 827a75f, release run (`equiv-vaasa_det_eco`, ECO sign-off) |
+| ECO size | at most 20 cells added, none removed or moved, at most 40 nets rerouted | 5 cells added, 0 removed, 0 moved, 21 nets rerouted | 827a75f, release run (ECO `goals`) |
+| ECO keeps ports, pins, pin order, outline, placement and clock tree of the top it starts from | no change | 0 changes in each (ECO `frozen`) | 827a75f, release run |
+| group interval at L = 4 | at most 4,300 cycles | 4,128 cycles | 827a75f, release run (bench) |
+| soft words against the model | all equal | all equal in every bench run on the RTL and on the synthesized and final netlists, at every level (`bench`, `gatesim`) | 827a75f, release run |
+| coverage, lines and branches | at least 90% | tile 100% and 99.07%, top and ECO 99.39% and 99.35% | 827a75f, release run |
+| mutants caught, all and control | at least 85% (26 of 30) and 70% (14 of 20) | tile 30 of 30 and 17 of 20, top and ECO 30 of 30 and 20 of 20 | 827a75f, release run |
+| tile cells | plan: about 8,000 in the register file | 30,865 synthesized, 35,786 placed | 827a75f, release run |
+| top cells | plan corrected at RTL freeze: 8,255 synthesized | 8,343 synthesized, 18,972 placed; ECO 8,355 synthesized from the patched RTL, 18,977 placed | 827a75f, release run |
+| block cells | plan: 325,000 | 305,265 placed (8 × 35,786 + 18,977) | 827a75f, release run |
+| sign-off | SIGNOFF PASS | OPEN at all three levels, only for the tile's power goal: tile 27 passed, top 29, ECO 30 | 827a75f, release run |
+| hand-off views | every view read back | 11 of 11: LEF, GDS and pin tables of both levels, the tile's Liberty at three corners within 0.72 ps, the top's netlist with each mode's constraints (func: 128 endpoints static, none other unconstrained) | 827a75f, release run (`handoff`) |
+| tile setup and hold slack | at least 0 | +10.0 ps, +7.6 ps | 827a75f, release run |
+| top setup and hold slack | at least 0 | top +6.3 ps, +3.4 ps; ECO the same | 827a75f, release run |
+| flat timing, top with eight tiles | at least 0 | top and ECO: setup +3.4 ps (func SS), hold +3.1 ps (FF) | 827a75f, release run (`flat-timing`, `flat-timing-eco`) |
+| port skew about the mean arrival | at most 35.45 ps | tile 17.7 ps, top and ECO 32.2 ps | 827a75f, release run |
+| clock slew at TT | at most 60 ps | tile 39.6 ps, top and ECO 39.6 ps | 827a75f, release run |
+| tile outline and utilization | about 1.4 : 1, 64% after routing; die area at most 9,149 µm² | 111.456 × 82.08 µm (9,148.3 µm²), 63.4% | 827a75f, release run |
+| top outline | about 2 : 1, channels at most 12 µm; die area at most 123,527 µm² | 491.824 × 251.16 µm, unchanged | 827a75f, release run |
+| SLVT share | at most 32% at each level | tile 8.38% of 35,786 cells, top 17.69% of 18,972, ECO 17.71% of 18,977 | 827a75f, release run (`scripts/slvt_share`) |
+| tile static IR drop | at most 0.5% | 0.13% VDD, 0.13% VSS | 827a75f, release run |
+| top static IR drop | at most 2.5% | top and ECO 1.36% VDD, 1.21% VSS | 827a75f, release run |
+| continuous integration | green, near 30 minutes | 30 of 30 steps on a clean clone of 827a75f, 1,758 s in its steps | 827a75f, `.ci/run` with an empty `HOME` |
 
 The SRAMs have a typical timing view only, so their paths carry a 10%
 derate, and their power and the IR figures that include it are estimates.
@@ -297,13 +301,13 @@ Open, with the reason for each:
 - Sign-off's DRC runs its deck on a sample of windows, and the kit has no
   device-level LVS deck. The SRAMs are empty cells in the GDS and have a
   typical timing view only.
-- `make handoff` reads back 10 of 11 views. The top's netlist with the
-  func constraints leaves 128 endpoints unconstrained (`scan_out[0]` among
-  them): the scan pipeline's registers get no clock in func, since their
-  gates open on scan_en alone. Sign-off's `constrained` check passed on the
-  same constraints; the func constraints need an exception with its reason
-  for these registers, and the top's sign-off a new run
-  ([runs/release.rst](runs/release.rst)).
+- In func the scan pipeline's 128 registers take no clock, since scan_en
+  is held low there and their gates open on scan_en alone. A timer's check
+  of the func constraints lists 128 of the pipeline's endpoints as
+  unconstrained (`scan_out[0]` to `scan_out[31]`, the tiles' scan inputs
+  and the second stages' D pins). They are static in func and timed in
+  shift. The hand-off readback counts them apart; no exception was written
+  for them, since a false path would not take them off the timer's list.
 - The hand-off constraints name one reference register of the routed top
   for the port budgets, so they fit only this netlist. The top's typical
   SPEF is delivered but read by no check.
@@ -326,7 +330,7 @@ step.
 | `make eco-sources` | the patched copy of the RTL and model under `build/vaasa_det_eco/src` and the cases regenerated from it |
 | `make eco-bench eco-midreset eco-floor eco-xcheck` | the bench on the patched copy, the midreset check of both RTL versions, the collector's τ floor unit bench, the four-state reset check |
 | `make equiv-vaasa_det_eco` | equivalence of the ECO's netlist with the patched RTL |
-| `make signoff` | the tile and the top rebuilt, the ECO, the sign-off command on all three, then the own scripts; one line a step, and failure at the end if any step failed |
+| `make signoff` | the tile and the top rebuilt, the ECO, the sign-off command on all three, then the own scripts and last `make handoff`; one line a step, and failure at the end if any step failed |
 | `make handoff` | the integration views of the tile and the ECO's top in `build/handoff`, each read back |
 | `make flat-timing` | flat timing of the top with the eight routed tiles, func and shift at SS and FF, with the port budgets counted from the top's own registers, and the tile-to-top clock offset |
 | `make balance-check` (`balance-check-eco`) | the tile's and the block's clock insertion and each register group's offset from the tiles at SS, TT and FF against the budgets in `flow/clock_budget.tcl`, and the check's own failing cases |
